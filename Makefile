@@ -11,7 +11,8 @@ export ICC_BUILD := $(BUILD)
 
 openroad_stage = $(OPENROAD) -log $(LOGS)/$(1).log flow/$(1).tcl
 
-.PHONY: all synth scan floorplan pdn place timing check-floorplan early ci-flow clean FORCE ci ci-bench ci-fault cases picture
+.PHONY: all synth scan floorplan pdn place timing check-floorplan early ci-flow clean FORCE ci ci-bench ci-fault cases picture \
+	cts route final gds views clocks own-checks signoff own-floorplan own-layout own-feed own-feed-fault own-scan own-reset
 .DELETE_ON_ERROR:
 
 all: place
@@ -34,6 +35,12 @@ inputs_place_global := flow/place_global.tcl $(CONFIG) constraints/icc_func.sdc
 inputs_spares := flow/spares.tcl $(CONFIG)
 inputs_scan_chains := flow/scan_chains.tcl $(CONFIG)
 inputs_place_detail := flow/place_detail.tcl $(CONFIG) constraints/icc_func.sdc
+inputs_cts := flow/cts.tcl flow/clock_sinks.tcl $(CONFIG) constraints/icc_func.sdc
+inputs_route := flow/route.tcl flow/clock_sinks.tcl $(CONFIG) constraints/icc_func.sdc
+inputs_eco := flow/eco.tcl $(CONFIG) constraints/icc_func.sdc
+inputs_stream := flow/stream.py
+inputs_extract := flow/extract.tcl $(CONFIG) constraints/icc_func.sdc
+inputs_views := flow/views.tcl $(CONFIG) constraints/icc_func.sdc
 
 # A stage depends on its stamp, the hashes of its committed inputs, and not on their dates. The stamp is rewritten
 # only when a hash changes, so a fresh checkout, which dates every file anew, leaves the stages in build/ as they are.
@@ -70,6 +77,77 @@ $(BUILD)/4_chains.odb: $(call stamp,scan_chains) $(BUILD)/4_spares.odb
 
 $(BUILD)/5_place.odb: $(call stamp,place_detail) $(BUILD)/4_chains.odb
 	$(call openroad_stage,place_detail)
+
+# clock trees, routing and the timing ECO on the routed database
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/6_route.odb
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/4_cts.odb: $(call stamp,cts) $(BUILD)/5_place.odb
+	$(call openroad_stage,cts)
+
+$(BUILD)/6_route.odb: $(call stamp,route) $(BUILD)/4_cts.odb
+	$(call openroad_stage,route)
+
+$(BUILD)/6_final.odb: $(call stamp,eco) $(BUILD)/6_route.odb
+	$(call openroad_stage,eco)
+
+# layout, parasitics and the timing views for the chip, one corner a session
+CORNERS := slow typ fast
+HANDOFF := $(BUILD)/handoff
+gds: $(BUILD)/6_final.gds
+views: $(foreach corner,$(CORNERS),$(HANDOFF)/icc_$(corner).lib)
+
+$(BUILD)/6_final.gds: $(call stamp,stream) $(BUILD)/6_final.odb
+	$$PYTHON_EXE flow/stream.py > $(LOGS)/stream.log 2>&1 || (tail -20 $(LOGS)/stream.log; exit 1)
+
+$(HANDOFF)/icc_%.spef: $(call stamp,extract) $(BUILD)/6_final.odb
+	ICC_CORNER=$* $(OPENROAD) -log $(LOGS)/extract_$*.log flow/extract.tcl
+
+$(HANDOFF)/icc_%.lib: $(call stamp,views) $(HANDOFF)/icc_%.spef
+	ICC_CORNER=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+
+# insertion delay, skew and clock-pin slew of the final trees
+clocks: $(foreach corner,$(CORNERS),$(HANDOFF)/icc_$(corner).spef)
+	for corner in $(CORNERS); do \
+	    ICC_STAGE=6_final ICC_CORNER=$$corner $(OPENROAD) -log $(LOGS)/clocks_$$corner.log scripts/clock_report.tcl || exit 1; \
+	done
+
+# the project's own checks of the final layout and netlist, each run even when another fails
+OWN_CHECKS := own-floorplan own-layout own-feed own-feed-fault own-scan own-reset clocks
+
+own-floorplan: $(BUILD)/6_final.odb
+	ICC_CHECK_ODB=$(BUILD)/6_final.odb $(OPENROAD) -log $(LOGS)/check_final.log scripts/check_floorplan.tcl
+
+own-layout: $(BUILD)/6_final.gds
+	$$PYTHON_EXE scripts/check_layout.py
+
+own-feed: $(BUILD)/6_final.odb
+	$$PYTHON_EXE scripts/check_feed.py $(BUILD)/6_final.def
+
+own-feed-fault: $(BUILD)/6_final.odb
+	tests/faults/feed_fault.sh $(BUILD)/6_final.def
+
+own-scan: $(BUILD)/6_final.odb
+	scripts/scan_shift.sh $(BUILD)/6_final.v
+
+own-reset: $(BUILD)/6_final.odb
+	scripts/reset_sim.sh $(BUILD)/6_final.v
+
+own-checks: gds views
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check $$step failed"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off runs after the project's checks, whatever they found, and make fails if either fails.
+signoff: gds views
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run signoff/icc.toml || status=1; \
+	exit $$status
 
 # slack of the placed design in both modes
 timing: $(BUILD)/5_place.odb

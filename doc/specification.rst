@@ -387,15 +387,23 @@ standard-cell area with scan flops, before buffering, plus the macro area
 fills 53% of the core less the keep-out. The floorplan script computes it
 from the synthesis result. The keep-out for the ADC's sampling PLL covers
 the southwest corner, 0.25 of the die width by 0.4 of its height, one tenth
-of the area, with no rows, cells or metal of the block.
+of the area, with no rows, cells or metal of the block. A cell's wells, taps
+and rails reach 0.24 um beyond its outline, so the first row above the
+keep-out starts east of it and the rows beside it start two sites east of
+its edge.
 
 The four transform banks form a 2 x 2 group against the north edge, T2 and
 T3 (R0) on top with their pins facing south, T0 and T1 (MX) below with their
 pins facing north, so that all four read buses face the engine's channel
-between the rows. T0 and T1 stand 80 um apart, and the gap carries the
+between the rows. T0 and T1 stand 120 um apart, and the gap carries the
 signals between the engine and the south band on Metal2 and Metal4. The
 bottom bank row stands 50 um above the keep-out, which leaves a corridor for
-the notch cascade to reach the overlap buffer. O sits east of the keep-out at
+the notch cascade to reach the overlap buffer. The gap between the lower
+banks and the strips in front of the bank pins hold no cells. An 80 um gap,
+as first planned, filled with logic and overflowed in global routing at its
+mouths (see the global route record of the three-section placement). The
+west column is 400 um wide, to hold the three notch sections and the input
+path near the sample pins. O sits east of the keep-out at
 the top of the south band with its pins north, H and C lie at the bottom of
 the south band with the bin unit between them, and R lies near the east
 edge beside the residual output. The west column above the keep-out holds
@@ -415,3 +423,19 @@ Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5
 straps and TopMetal1 straps, with Metal5 macro grids crossing each SRAM's
 Metal4 supply pins, and draws nothing on TopMetal2, which belongs to the
 chip. The block's supply pins are its TopMetal1 straps.
+
+Power
+-----
+
+The block runs from one 1.2 V supply, VDD and VSS. Its grid has Metal1
+rails on every row, Metal5 straps 2.0 um wide at a 90.72 um pitch for each
+net, and TopMetal1 straps 2.2 um wide at a 37.8 um pitch for each net, which
+are the block's supply pins. Each SRAM has a Metal5 grid of its own across
+its Metal4 supply pins.
+
+The chip's TopMetal2 straps run east-west at a 200 um pitch for each net, the
+first VDD strap 100 um above the die's south edge and each VSS strap half a
+pitch above a VDD strap. They join the block's TopMetal1 straps at every
+crossing, and these crossings are the only feed points of the static IR drop
+analysis. The drop must stay within 3% of the supply on each net, with the
+activity of the bench's sustained workload.

@@ -10,7 +10,7 @@ if {[info exists ::env(ICC_BUILD)]} {
 } else {
     set build_dir build/icc
 }
-set threads 4
+set threads 8
 
 # kit views, the same ones that sign-off reads
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -97,13 +97,16 @@ set keepout_height_share 0.4
 set core_margin {10.08 11.34}
 set site_width 0.48
 set row_height 3.78
-set west_column 300.0
+set west_column 400.0
 set macro_clearance 20.0
-set bank_gap 80.0
+set bank_gap 120.0
 set corridor 50.0
 set macro_halo 10.0
 set pin_channel 24.0
 set pin_channel_density 50
+# density in the bank gap, and sites between the keep-out and the rows beside it
+set gap_density 10
+set keepout_sites 2
 
 # power grid: width, pitch for each net and offset from the core's or the macro's lower left corner, in um
 set rail_width 0.44

@@ -66,22 +66,25 @@ initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
-# rows start east of the keep-out below its top
+# Rows start east of the keep-out up to one row above its top. A cell's wells, taps and Metal1 rails reach
+# 0.24 um past its outline, so cells in a row that touches the keep-out would put shapes inside it:
+# the first row above it stays clear over its width, and rows beside it start $keepout_sites sites east of it.
 set site [[lindex [$block getRows] 0] getSite]
 set keepout_x_dbu [to_dbu $keepout_x]
 set keepout_y_dbu [to_dbu $keepout_y]
 set site_width_dbu [$site getWidth]
+set rows_x_dbu [expr {$keepout_x_dbu + $keepout_sites * $site_width_dbu}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $keepout_y_dbu} {
+    if {[$box yMin] >= $keepout_y_dbu + [to_dbu $row_height]} {
         continue
     }
     set name [$row getName]
     set orient [$row getOrient]
     set y [$box yMin]
-    set count [expr {([$box xMax] - $keepout_x_dbu) / $site_width_dbu}]
+    set count [expr {([$box xMax] - $rows_x_dbu) / $site_width_dbu}]
     odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site $keepout_x_dbu $y $orient HORIZONTAL $count $site_width_dbu
+    odb::dbRow_create $block $name $site $rows_x_dbu $y $orient HORIZONTAL $count $site_width_dbu
 }
 
 # keep-out: no cells and no metal of the block
@@ -178,8 +181,8 @@ dict for {role place} $places {
 }
 check_macros
 
-# Halos: no rows under or beside a macro, and a capped density next to the bank pins so that the read registers
-# and later hold buffers find room.
+# Halos: no rows under or beside a macro. The strips in front of the bank pins carry partial blockages, which the
+# detailed placer leaves empty, so the read buses reach their registers on free tracks.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach role {T0 T1 T2 T3} {
     set box [[dict get $roles $role] getBBox]
@@ -194,6 +197,14 @@ foreach role {T0 T1 T2 T3} {
     }
     create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $pin_channel_density
 }
+
+# The engine's signals to the south band run down the gap between the lower banks. With logic in an 80 um gap,
+# global routing overflowed at its mouths, so the gap is wider and blocked. The detailed placer keeps cells out
+# of every placement blockage, so the cap only eases global placement and the gap stays empty.
+set lower_west [[dict get $roles T0] getBBox]
+set lower_east [[dict get $roles T1] getBBox]
+create_blockage -region [list [to_um [$lower_west xMax]] [to_um [$lower_west yMin]] \
+    [to_um [$lower_east xMin]] [to_um [$lower_west yMax]]] -max_density $gap_density
 
 # pins by interface
 proc ports {patterns} {

@@ -88,10 +88,7 @@ foreach inst $held {
     $inst setDoNotTouch 1
 }
 
-# final database and its views
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/6_final.v
-write_sdc -no_timestamp $build_dir/6_final.sdc
+# routed database, which the timing ECO stage takes up
+write_db $build_dir/6_route.odb
 report_design_area
-puts "stage 6_final written"
+puts "stage 6_route written"

@@ -77,7 +77,7 @@ foreach row [$block getRows] {
         }
         set key [list $tile_x $tile_y]
         dict incr row_area $key [expr {($x1 - $x0 - $blocked) * $height}]
-        if {$blocked > 0 || $x1 - $x0 <= $cluster_width} {
+        if {$blocked > 0 || $x1 - $x0 <= [$flop_master getWidth]} {
             continue
         }
 
@@ -91,6 +91,11 @@ foreach row [$block getRows] {
         }
         set centre_y [expr {[$core yMin] + $tile_y * $tile + $tile / 2}]
         set distance [expr {abs([$box yMin] - $centre_y)}]
+
+        # A row too short for the flop and the ties wraps the cluster upward, so it serves only a tile without a longer one.
+        if {$x1 - $x0 <= $cluster_width} {
+            set distance [expr {$distance + 1000000000}]
+        }
         if {$clear && (![dict exists $best_row $key] || $distance < [lindex [dict get $best_row $key] 0])} {
             dict set best_row $key [list $distance [$box yMin] $x0 $x1 [$row getOrient] [$box xMin]]
         }

@@ -13,3 +13,10 @@ grt_single_tree,5_grt,-0.478,-9.713,-0.033,0,,
 grt_gap_adjustment,5_grt,,,,0,,
 grt_two_taps,5_grt,,,,0,,
 route_single_tree,6_final,-1.514,-54.821,-0.123,0,0,1346637
+cts_three_sections,4_cts,-0.107,-0.320,0.069,,,1255919
+grt_three_sections,5_grt,,,,1034,,
+grt_three_sections_adjust_05,5_grt,,,,478,,
+grt_three_sections_adjust_03,5_grt,,,,40,,
+grt_two_taps_repaired,5_grt,-0.059,-0.159,0.049,0,,
+place_gap_corridor_capped,5_place,-1.006,-18.966,,,,
+place_gap120_west400,5_place,-0.103,-0.361,,,,

@@ -84,3 +84,26 @@ build = "openroad -no_init -no_splash -exit scripts/fault_bank_gap.tcl"
 command = "openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
 says = "bank gap"
 needs = ["build/icc/5_place.odb", "build/icc/1_scan.odb", "build/icc/synchronizers.txt"]
+
+# the netlist simulations must see a broken chain and a cut reset in the final netlist
+[[fault]]
+name = "swapped_scan_data"
+build = "tclsh tests/faults/damage_netlist.tcl swap_scan build/icc/6_final.v"
+command = "scripts/scan_shift.sh build/icc/6_final.v"
+says = "bits wrong"
+needs = ["build/icc/6_final.v", "build/icc/chains.rpt"]
+
+[[fault]]
+name = "cut_hresetn"
+build = "tclsh tests/faults/damage_netlist.tcl cut_reset build/icc/6_final.v"
+command = "scripts/reset_sim.sh build/icc/6_final.v"
+says = "is unknown"
+needs = ["build/icc/6_final.v"]
+
+# the feed point check must see a feed point that is missing
+[[fault]]
+name = "missing_feed_point"
+build = "sed -i '0,/TopMetal1/{/TopMetal1/d}' signoff/icc_feed.toml"
+command = "$PYTHON_EXE scripts/check_feed.py build/icc/6_final.def"
+says = "crossings without a source"
+needs = ["build/icc/6_final.def", "build/icc/feed_points.toml"]

@@ -12,7 +12,7 @@ export ICC_BUILD := $(BUILD)
 openroad_stage = $(OPENROAD) -log $(LOGS)/$(1).log flow/$(1).tcl
 
 .PHONY: all synth scan floorplan pdn place timing check-floorplan early ci-flow clean FORCE ci ci-bench ci-fault cases picture \
-	cts route final gds views clocks own-checks signoff own-floorplan own-layout own-feed own-feed-fault own-scan own-reset
+	cts route final eco gds views routed-picture clocks own-checks signoff own-floorplan own-layout own-feed own-feed-fault own-scan own-reset
 .DELETE_ON_ERROR:
 
 all: place
@@ -37,7 +37,7 @@ inputs_scan_chains := flow/scan_chains.tcl $(CONFIG)
 inputs_place_detail := flow/place_detail.tcl $(CONFIG) constraints/icc_func.sdc
 inputs_cts := flow/cts.tcl flow/clock_sinks.tcl $(CONFIG) constraints/icc_func.sdc
 inputs_route := flow/route.tcl flow/clock_sinks.tcl $(CONFIG) constraints/icc_func.sdc
-inputs_eco := flow/eco.tcl $(CONFIG) constraints/icc_func.sdc
+inputs_final := flow/final.tcl $(CONFIG)
 inputs_stream := flow/stream.py
 inputs_extract := flow/extract.tcl $(CONFIG) constraints/icc_func.sdc
 inputs_views := flow/views.tcl $(CONFIG) constraints/icc_func.sdc
@@ -78,7 +78,7 @@ $(BUILD)/4_chains.odb: $(call stamp,scan_chains) $(BUILD)/4_spares.odb
 $(BUILD)/5_place.odb: $(call stamp,place_detail) $(BUILD)/4_chains.odb
 	$(call openroad_stage,place_detail)
 
-# clock trees, routing and the timing ECO on the routed database
+# clock trees, routing and the final database
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/6_route.odb
 final: $(BUILD)/6_final.odb
@@ -89,8 +89,17 @@ $(BUILD)/4_cts.odb: $(call stamp,cts) $(BUILD)/5_place.odb
 $(BUILD)/6_route.odb: $(call stamp,route) $(BUILD)/4_cts.odb
 	$(call openroad_stage,route)
 
-$(BUILD)/6_final.odb: $(call stamp,eco) $(BUILD)/6_route.odb
-	$(call openroad_stage,eco)
+$(BUILD)/6_final.odb: $(call stamp,final) $(BUILD)/6_route.odb
+	$(call openroad_stage,final)
+
+# The timing ECO on the routed database is not yet part of the chain: it runs on a copy in build/eco.
+eco: $(BUILD)/6_route.odb
+	rm -rf build/eco && mkdir -p build/eco/logs
+	cp $(BUILD)/6_route.odb $(BUILD)/floorplan.rpt $(BUILD)/synchronizers.txt build/eco/
+	echo 'read_db build/eco/6_route.odb' > build/eco/def.tcl
+	echo 'write_def build/eco/6_route.def' >> build/eco/def.tcl
+	$(OPENROAD) -log build/eco/logs/def.log build/eco/def.tcl
+	ICC_BUILD=build/eco $(OPENROAD) -log build/eco/logs/eco.log flow/eco.tcl
 
 # layout, parasitics and the timing views for the chip, one corner a session
 CORNERS := slow typ fast
@@ -193,7 +202,10 @@ ci-fault: $(BUILD)/5_place.odb
 cases:
 	python3 model/gen_cases.py
 
-# layout picture of the placed design
+# layout pictures of the routed and the placed design
+routed-picture: $(BUILD)/6_final.gds
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(BUILD)/6_final.gds -rd out=$(BUILD)/routed.png
+
 picture: $(BUILD)/5_place.odb
 	ICC_STAGE=5_place $(OPENROAD) -log $(LOGS)/picture.log scripts/layout_boxes.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/5_place.boxes -rd out=$(BUILD)/placed.png

@@ -8,17 +8,17 @@ document, and the architecture in the specification.
 Hand-off views
 --------------
 
-``make signoff`` writes every view into ``build/icc/`` from the committed
-sources.
+``make signoff`` writes every view from the committed sources, the layout
+and netlist into ``build/icc/`` and the rest into ``build/icc/handoff/``.
 
 ==================  =================================================
 view                file
 ==================  =================================================
 layout              ``6_final.gds``
-abstract            ``icc.lef``
-timing              ``icc_slow.lib``, ``icc_typ.lib``, ``icc_fast.lib``
+abstract            ``handoff/icc.lef``
+timing              ``handoff/icc_slow.lib``, ``icc_typ.lib``, ``icc_fast.lib``
 netlist             ``6_final.v``
-parasitics          ``6_final_slow.spef``, ``6_final_fast.spef``
+parasitics          ``handoff/icc_slow.spef``, ``icc_typ.spef``, ``icc_fast.spef``
 constraints         ``constraints/icc_func.sdc``, ``constraints/icc_shift.sdc``
 ==================  =================================================
 

@@ -397,8 +397,10 @@ T3 (R0) on top with their pins facing south, T0 and T1 (MX) below with their
 pins facing north, so that all four read buses face the engine's channel
 between the rows. T0 and T1 stand 120 um apart, and the gap carries the
 signals between the engine and the south band on Metal2 and Metal4. The
-bottom bank row stands 50 um above the keep-out, which leaves a corridor for
-the notch cascade to reach the overlap buffer. The gap between the lower
+bottom bank row stands 80 um above the keep-out, which leaves a corridor for
+the notch cascade to reach the overlap buffer and for the register file's
+read nets. At 50 um, as first planned, the corridor overflowed in global
+routing at both ends of the overlap buffer. The gap between the lower
 banks and the strips in front of the bank pins hold no cells. An 80 um gap,
 as first planned, filled with logic and overflowed in global routing at its
 mouths (see the global route record of the three-section placement). The

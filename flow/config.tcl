@@ -100,7 +100,7 @@ set row_height 3.78
 set west_column 400.0
 set macro_clearance 20.0
 set bank_gap 120.0
-set corridor 50.0
+set corridor 80.0
 set macro_halo 10.0
 set pin_channel 24.0
 set pin_channel_density 50

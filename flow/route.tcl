@@ -11,12 +11,13 @@ set_max_fanout 8 [current_design]
 set_dont_use $dont_use_cells
 
 # Signals stay on Metal2 to Metal5, and Metal1 is reached only for pin access.
-# Lower layers carry most of the short nets, so their capacity is held back to keep the detailed router's search short.
+# Heavier adjustments on Metal2 and Metal3 (0.65 and 0.5) overflowed at both ends of the overlap buffer,
+# where the register file's read nets run along the corridor, while 0.3 left 37 overflows there on a 50 um corridor.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # global route, stopping on any overflow
 pin_access

@@ -1,5 +1,7 @@
 include = ["signoff/icc.limits.toml", "signoff/icc_feed.toml"]
 design = "design.json"
+# a flat block of about 230,000 instances: tool time-outs are tripled
+patience = 3
 
 [vars]
 stage = "6_final"
@@ -28,6 +30,12 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# The platform's 256x48 views give A_DOUT a max_capacitance of "6.4e-14" pF, a unit slip for the 0.064 pF of
+# the kit's own views, which no wire meets.
+[[timing.macro_pin]]
+name = ["u_bin.u_coef.u_macro/A_DOUT*"]
+reason = "the platform's Liberty gives 6.4e-14 pF where the kit's gives 0.064 pF; held to the SDC's limit"
 
 # resets in scan shift
 [[crossing]]

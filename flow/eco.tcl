@@ -1,0 +1,198 @@
+source flow/config.tcl
+set_thread_count $threads
+read_db $build_dir/6_route.odb
+read_libraries
+set block [ord::get_db_block]
+
+# Extraction rewrites the stored wires of its session, dropping the router's patches and reordering the paths
+# in a way that the detailed router misreads. The flow's extraction therefore runs in sessions of its own, on the
+# stage's DEF linked under the name that it reads.
+proc extract_stage {stage} {
+    global build_dir
+    set folder $build_dir/parasitics_$stage
+    file mkdir $folder
+    file delete $folder/6_final.def
+    file link -symbolic $folder/6_final.def [file normalize $build_dir/$stage.def]
+    foreach corner {slow fast} {
+        exec env ICC_BUILD=$folder ICC_CORNER=$corner openroad -no_init -no_splash -exit \
+            -log $folder/extract_$corner.log flow/extract.tcl >@ stdout 2>@ stderr
+        read_spef -corner $corner $folder/handoff/icc_$corner.spef
+    }
+}
+
+proc report_corners {name} {
+    foreach corner {slow fast} {
+        foreach check {setup hold} delay {-max -min} {
+            puts [format "%s %s %s worst %.3f ns total %.3f ns" $name $corner $check \
+                [worst_slack -corner $corner $delay] [total_negative_slack -corner $corner $delay]]
+        }
+    }
+}
+
+extract_stage 6_route
+
+set ::clock_tree_built 1
+read_constraints
+check_constrained
+# static in both sign-off modes, as in the clock tree stage
+set_false_path -from [get_ports {test_mode scan_en}]
+set_max_fanout 8 [current_design]
+set_dont_use $dont_use_cells
+report_corners route
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# placement before the repair
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [cell_state $inst]
+}
+set pins {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set terms {}
+        foreach iterm [$net getITerms] {
+            lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+}
+
+# routing layers and capacity as in the route stage
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+# repair on the extracted parasitics, new nets counted without wire
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -max_buffer_percent 20
+
+# The spare flops carry no dont_touch, since the tree builder must reach their clock pins. Holding them for the
+# repair stops hold repair (RSZ-3009) where the scan input of one needs a buffer, so every spare is checked instead.
+proc check_spares {} {
+    global block placed
+    dict for {name state} $placed {
+        if {[string match spare_* $name]} {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "spare $name was removed"
+            }
+            if {[cell_state $inst] ne $state} {
+                error "spare $name was moved or resized"
+            }
+        }
+    }
+}
+check_spares
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+        && [dict get $placed $name] eq [cell_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of nets whose pins changed or moved
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]
+        || [dict get $placed $name] ne [cell_state $inst]} {
+        dict set moved $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins $name] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set terms {}
+    set touched 0
+    foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        lappend terms $inst_name/[[$iterm getMTerm] getName]
+        if {[dict exists $moved $inst_name]} {
+            set touched 1
+        }
+    }
+    if {$touched || [lsort $terms] ne [dict get $pins $name]} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: [dict size $moved] cells new, resized or moved, wires of $rerouted nets removed"
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+
+# A database that needed no repair keeps its routing.
+set_thread_count 8
+if {[dict size $moved] > 0 || $rerouted > 0} {
+    detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+}
+
+# Each antenna repair costs another pass of the router, so it repeats only while diodes are added.
+for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/antenna_drt.rpt] > 0} {incr round} {
+    if {![repair_antennas sg13g2_antennanp -iterations 1]} {
+        break
+    }
+    detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+}
+set antennas [check_antennas -report_file $build_dir/antenna_drt.rpt]
+
+# Plain fill only: the kit's decap cells break M1.b next to routed Metal1.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+
+# global_connect skips dont_touch cells, so the spares are released for it and held again after
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+    }
+}
+global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+check_supplies
+check_spares
+
+# final database and its views
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/6_final.v
+write_sdc -no_timestamp $build_dir/6_final.sdc
+report_design_area
+
+# slack of the final routing
+extract_stage 6_final
+report_corners final
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# the router's report, which is the route stage's own where nothing was routed again
+if {[file exists $build_dir/route_drc.rpt]} {
+    set handle [open $build_dir/route_drc.rpt]
+    puts "eco: [regexp -all {violation type} [read $handle]] routing violations"
+    close $handle
+} else {
+    puts "eco: routing unchanged and no router report in $build_dir"
+}
+puts "eco: $antennas antenna violations"
+puts "stage 6_final written"

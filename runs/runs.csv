@@ -20,3 +20,8 @@ grt_three_sections_adjust_03,5_grt,,,,40,,
 grt_two_taps_repaired,5_grt,-0.059,-0.159,0.049,0,,
 place_gap_corridor_capped,5_place,-1.006,-18.966,,,,
 place_gap120_west400,5_place,-0.103,-0.361,,,,
+grt_gap120_adjust_065,5_grt,,,,1284,,
+grt_gap120_adjust_03,5_grt,,,,37,,
+cts_corridor80,4_cts,-0.188,-1.795,0.070,,,1885366
+grt_corridor80,5_grt,-1.056,-28.614,-0.273,0,,
+route_corridor80,6_route,,,,0,0,1891968

@@ -356,7 +356,7 @@ proc scan_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend flops $inst
-            } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
@@ -484,7 +484,10 @@ check spares {
         }
         set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
         if {![regexp {^spare_(\d+)_(\d+)_([a-z]+[0-9]*)} [$inst getName] -> tile_x tile_y kind]} {
-            set cell_area [expr {$cell_area + $area}]
+            # fill cells are no logic
+            if {![string match sg13g2_fill_* [$master getName]]} {
+                set cell_area [expr {$cell_area + $area}]
+            }
             continue
         }
         if {$kind in {tielo tiehi}} {

@@ -79,6 +79,12 @@ scheme = "qualified"
 from = ["u_regs.rsp_rdata*"]
 reason = "read data are held from the acknowledge toggle until the next request"
 
+# AHB inputs that a word-wide slave with no wait on sequential transfers does not need
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "registers are 32-bit words, so the byte address bits are not decoded; NONSEQ and SEQ are served alike, so only htrans[1] is read"
+
 # scan is added in the layout
 [[inserted]]
 hold = { scan_en = 0 }

@@ -196,7 +196,7 @@ ci-fault: $(BUILD)/5_place.odb
 	ICC_BUILD=build/fault $(OPENROAD) -log build/fault/damage.log scripts/fault_bank_gap.tcl
 	if ICC_BUILD=build/fault $(OPENROAD) -log build/fault/check.log scripts/check_floorplan.tcl; then \
 	    echo "the floorplan check passed a damaged database"; exit 1; fi
-	grep -q "bank gap" build/fault/check.log
+	grep -q "MISS bank gap" build/fault/check.log
 
 # bench cases from the reference model
 cases:

@@ -96,7 +96,7 @@ reason = "scan flops are swapped in after synthesis and the chains are stitched 
 name = "bank_gap"
 build = "openroad -no_init -no_splash -exit scripts/fault_bank_gap.tcl"
 command = "openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
-says = "bank gap"
+says = "MISS bank gap"
 needs = ["build/icc/5_place.odb", "build/icc/1_scan.odb", "build/icc/synchronizers.txt"]
 
 # the netlist simulations must see a broken chain and a cut reset in the final netlist
@@ -104,7 +104,7 @@ needs = ["build/icc/5_place.odb", "build/icc/1_scan.odb", "build/icc/synchronize
 name = "swapped_scan_data"
 build = "tclsh tests/faults/damage_netlist.tcl swap_scan build/icc/6_final.v"
 command = "scripts/scan_shift.sh build/icc/6_final.v"
-says = "bits wrong"
+says = "FAIL scan shift"
 needs = ["build/icc/6_final.v", "build/icc/chains.rpt"]
 
 [[fault]]

@@ -64,7 +64,7 @@ proc scan_loads {net} {
         lassign $load name pin
         if {$pin eq "SCD"} {
             lappend found $name
-        } elseif {$pin eq "A" && [string match sg13g2_buf_* [dict get $cells $name]]} {
+        } elseif {$pin eq "A" && [regexp {^sg13g2_(buf_|dlygate4sd)} [dict get $cells $name]]} {
             lappend found {*}[scan_loads [dict get $pins $name X]]
         }
     }

@@ -25,3 +25,5 @@ grt_gap120_adjust_03,5_grt,,,,37,,
 cts_corridor80,4_cts,-0.188,-1.795,0.070,,,1885366
 grt_corridor80,5_grt,-1.056,-28.614,-0.273,0,,
 route_corridor80,6_route,,,,0,0,1891968
+eco_corridor80,6_final,-0.646,-20.4,0.041,,0,
+signoff_corridor80,6_final,-0.837,-43.02,-0.230,0,0,1271520

@@ -9,54 +9,79 @@ the residual to the equalizer. It is one flat block, `icc`, in IHP SG13G2, with
 the core clock at 140 MHz, an AHB-Lite slave on a 100 MHz fabric clock, and eight
 SRAM macros.
 
-![Placed layout: banks and memories in grey, cells in blue, spare clusters in orange, the PLL keep-out in red](runs/placed.png)
+![Routed layout: signal metal Metal2 to Metal5 over the cells, the eight SRAMs, the empty bank gap and the PLL keep-out in the southwest corner](runs/routed.png)
 
-The picture is the placed design of `make ci-flow` (runs/place_ci.rst).
+The picture is the routed layout of the run in runs/route_signoff.rst (`make routed-picture`).
 
-## Targets and results
+## Status
 
-The block is **not signed off**. The design passes its bench, coverage and
-mutants, and is placed within the timing target. The clock tree, routing and
-the whole sign-off run are still open. Figures come from the commits named in
-each run record under `runs/`. The RTL and flow figures are those of commit
-94ff5b3.
+The block is **not signed off**. The whole flow has run from synthesis, every stage anew, to a routed, filled and
+streamed layout with no router violations, and the sign-off command has judged
+it in both modes at every corner. Timing, electrical rules, one antenna net and
+the RTL-to-layout equivalence are open, each in `signoff/pending` with its
+figure. The figures below come from that run (runs/route_signoff.rst) on the
+flow of commit 14c66ea and the RTL of commit f8675cc, unless a row names
+another run.
+
+RTL freeze: the RTL was frozen at commit f8675cc, the last commit that changed
+`rtl/` or `design.json`. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner 1.08 V 125 C | 7.142 ns (140 MHz) | worst setup slack -0.128 ns placed, TNS -0.611 ns (ideal clocks) | runs/place_ci.rst |
-| AHB clock | 10.0 ns | +2.06 ns placed | runs/place_ci.rst |
-| scan shift | 40 ns | +2.95 ns placed | runs/place_ci.rst |
-| placed slack within 5% of the period | -0.36 ns (clk), -0.50 ns (hclk) | met | runs/place_ci.rst |
-| hold at the fast corner, routed | 0 | not yet run | |
-| throughput | one frame per 1,024 cycles | 970 cycles engine occupancy (`frame_cycles`) | bench, workload |
-| sample-in to residual-out | 2,112 cycles | 1,285 cycles, the same for D = 1 and 16 (`latency_cycles`) | bench, workload and delay |
-| size | about 32,000 cells | signoff logic_cells 80,366 (74,572 gates and 5,794 flops) at NOTCH_SECTIONS = 3 (missed, see below) | `signoff run --only size` on commit f8675cc's netlist, runs/first_synthesis.rst |
-| outline | 1.6 to 1 at 53% starting utilization | 2,381.28 x 1,489.32 um (3.546 mm2), 52.97% | runs/place_ci.rst |
-| keep-out | southwest, one tenth of the area, no cells or metal | 595.68 x 597.24 um, empty | runs/place_ci.rst |
-| pin sides, bank gap, corridor | plan | met, gap 80.05 um, corridor 50.00 um | runs/place_ci.rst |
-| scan | full scan, eight chains | 7 x 851 to 852 flops (clk), 84 (hclk); shift simulation passed | runs/place_ci.rst |
-| spares | 2% of cell area, a cluster per 100 um tile | 3.49%, 249 of 249 tiles | runs/place_ci.rst |
-| static IR drop | 3% per rail | 1.66% VDD, 1.76% VSS (estimate, default activity) | runs/pdn_grid.rst |
-| bench, coverage, mutants | signoff | 15 of 15 items, 99.7% lines, 98.8% branches, 26 of 30 and 17 of 20 mutants | `make ci` |
-| DRC, LVS, antennas, sign-off | SIGNOFF PASS | not yet run | |
+| outline | 1.6 to 1 at 53% starting utilization | 2,381.28 x 1,489.32 um (die_area_um2 3,546,489), 52.97% at the floorplan, 54.6% after routing (signoff utilisation_pct) | runs/route_signoff.rst |
+| keep-out | southwest, one tenth of the area, no cells or metal | 595.68 x 597.24 um, no row, cell or shape inside (own layout check) | runs/route_signoff.rst |
+| core clock, func, slow 1.08 V 125 C | setup 7.142 ns (140 MHz) | WNS -0.837 ns, TNS -43.02 ns (239 endpoints); scan_out[1] output -0.469 ns | signoff slack |
+| setup, func, typical / fast | 0 | +1.109 / +1.974 ns | signoff slack |
+| setup, shift, slow / typical / fast | 0 | +2.150 / +4.245 / +5.369 ns | signoff slack |
+| hold, func, slow / typical / fast | 0 | -0.219 ns (70 endpoints, TNS -5.48 ns) / -0.195 ns (42, -2.49 ns) / -0.230 ns (236, -18.53 ns) | signoff slack |
+| hold, shift, slow / typical / fast | 0 | -0.219 / -0.195 / -0.230 ns, the same endpoints | signoff slack |
+| clock trees | fanout 8, 0.15 ns memory clock-pin slew | clk insertion 3.85 to 4.78 ns and skew 0.93 ns at slow (0.62 ns typical), clock-pin slew at most 0.137 ns (memories, slow); hclk skew 0.023 ns | `make clocks`, scripts/clock_report.tcl |
+| routing | Metal1 to Metal5, no overflow | 0 global-route overflow, 0 router violations, nothing above Metal5 but the supply straps, no TopMetal2 | route stage, signoff routing, own layout check |
+| DRC, LVS | clean | DRC 0 violations (3 of 3 items, the kit's decks, 72 min); LVS 13 of 13 items passed | signoff drc, lvs |
+| antennas | clean | 1 net over (ratio 279.73 against 200) | signoff antenna |
+| static IR drop | 3% per rail, fed at the TopMetal2 crossings | 0.11% VDD (1.30 mV), 0.09% VSS (1.10 mV) at 111.95 mW with the bench workload's activity (42.5 mW of it in the clock trees) | signoff ir, power |
+| throughput | one frame per 1,024 cycles | 970 cycles engine occupancy (`frame_cycles`) | signoff bench, workload |
+| sample-in to residual-out | 2,112 cycles | 1,285 cycles, the same for D = 1 and 16 (`latency_cycles`) | signoff bench |
+| bench, coverage, mutants, gate-level | signoff | bench 15 of 15, coverage 3 of 3 (90% lines and branches), mutants 2 of 2, gate-level bench on the final netlist 22 of 22 | signoff |
+| size | about 32,000 cells | 80,366 logic cells at NOTCH_SECTIONS = 3 (missed, see below) | signoff size |
+| scan | eight chains, balanced by domain | 7 x 853 to 854 flops on clk, 84 on hclk; the shift simulation of the final netlist passes every chain | `make own-checks` |
+| spares | 2% of cell area, a cluster per 100 um tile | 262 of 262 tiles, 3.37% | `make own-checks` |
 | B0 metal-only revision | spare cells only, XOR clean | not started | |
 
-Closed: the specification and reference model, the RTL and its bench, the
-constraints of both modes, the flow through placement with its own checks,
-the power grid and its feed points, and CI.
+Closed: the specification and reference model, the RTL and its bench (frozen),
+the constraints of both modes, the flow from synthesis to GDS with its own
+checks (floorplan, keep-out, pins, macros, chains, spares, layers, TopMetal2,
+feed points, scan shift and four-state reset simulations of the final
+netlist), global and detailed routing without violations, DRC, LVS, the power grid
+and IR drop, power, and CI. Coverage runs in CI.
 
-Open:
-- Clock trees, routing, GDS, hand-off views and the whole sign-off run in both
-  modes on the current netlist. The stage scripts (`flow/cts.tcl`,
-  `flow/route.tcl`, `flow/extract.tcl`, `flow/views.tcl`, `flow/stream.py`)
-  routed an earlier placement (four sections, before the register file's
-  address capture) to 0 router and 0 antenna violations in 2 h 11 min, with
-  -1.514 ns slow-corner setup after extraction, set by the AHB read crossing
-  that has since been fixed (runs/route_first.rst). `make signoff` is not yet
-  wired to these stages.
-- The keep-out: the rails and wells of the cells in the rows beside it reach
-  0.24 um into it in the GDS (runs/route_first.rst), so the floorplan must
-  leave that margin.
+The sign-off run's verdict was SIGNOFF FAIL: 24 checks passed, and rtl,
+structure, antenna, slack, electrical and faults failed. structure failed for
+want of an `[[allow]]` entry for three unread AHB inputs, and faults because
+two entries named text that the clean run prints too. Both entries were
+corrected after the run, and `--only structure` (7 of 7) and `--only faults`
+(4 of 4) then passed (runs/route_signoff.rst).
+
+Open (each with its row in `signoff/pending`):
+- Setup at the slow corner, -0.837 ns. The worst paths start in the transform
+  engine and cross a placement buffer (buf_1) that drives 248 fF, and the
+  clock tree delays the engine's free-running flops by up to 0.9 ns against its
+  gated ones: the tree builder balanced the gated branch with a chain of twenty
+  buffers. The route stage does not repair after its antenna diodes. The timing
+  ECO stage (`make eco`, `flow/eco.tcl`) repairs on the extracted routed
+  database. On this layout it took setup to -0.646 ns (TNS -20.4 ns) and hold
+  to +0.041 ns by sign-off's own slack check, with 0 router violations, but its
+  rerouting left a new antenna net (ratio 521.78), so it is not yet part of the
+  chain (runs/route_signoff.rst).
+- Hold, -0.230 ns on scan and memory data pins between tree branches of
+  different depth, and the electrical rules (26 slew and 43 capacitance pins at
+  slow), for the same reason.
+- One antenna net (a spare flop's scan enable).
+- The RTL-to-layout proof: synthesis merged equal registers, so 150 registers
+  and 38 macro inputs have no partner, 138 products are undecided, and one lane
+  register (`u_fft.g_lane[0].u_lane.shift_product`) is reported different. The
+  gate-level bench passes on the final netlist. Not yet traced.
 - The planned size. Every product costs about 1,900 cells here, because the
   kit has no full-adder cell, and the architecture holds twenty of them, so the
   block is 2.5 times the planned 32,000 cells at every value of NOTCH_SECTIONS.
@@ -68,26 +93,35 @@ Open:
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the flow through placement, the early sign-off check and the floorplan and scan check |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the flow through placement, the early sign-off check, the floorplan and scan check and its damaged-database case |
 | `make place` | synthesis, scan, floorplan, power grid and placement into `build/icc/` |
+| `make route` | clock trees and routing (`4_cts`, `5_grt`, `6_route`) |
+| `make signoff` | everything above, then the final database (`6_final`), GDS, parasitics and timing views in `build/icc/handoff/`, the project's own checks and `signoff run signoff/icc.toml` |
+| `make eco` | the timing ECO on a copy of the routed database in `build/eco/` (not yet part of the chain) |
+| `make routed-picture` | the layout picture of the GDS |
+| `make own-checks` | the project's own checks of the final layout alone: floorplan, keep-out, pins, macros, chains and spares (`scripts/check_floorplan.tcl`), layers and TopMetal2 (`scripts/check_layout.py`), feed points (`scripts/check_feed.py` and its fault case), scan shift and four-state reset simulations of the final netlist, clock insertion, skew and slew (`scripts/clock_report.tcl`) |
 | `make cases` | regenerates the bench's cases in `tests/cases/` from the reference model |
 
 `build/` is a working folder and is never committed; `make` rebuilds every
-result from the committed files.
+result from the committed files. Each stage reruns only when the content of
+its committed inputs changes. The flow pins 8 threads, so runs repeat exactly.
+From an empty `build/`, the flow to the routed database took 2 h 34 min and the
+sign-off run about 78 min on 15 cores.
 
 ## Tools
 
 The project needs the machine's installed tools: Yosys with read_slang,
-OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make,
-the IHP SG13G2 PDK under `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform under
-`$FLOW_HOME` (read at run time, never copied), and the `signoff` command, which
-is the project's sign-off. Only SIGNOFF PASS is signed off.
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with the
+klayout module (`$PYTHON_EXE`), GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`,
+OpenROAD-flow-scripts' IHP platform under `$FLOW_HOME` (read at run time,
+never copied), and the `signoff` command, which is the project's sign-off.
+Only SIGNOFF PASS is signed off.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with the frame schedule, number formats, registers, resets, floorplan and clocking
+- `doc/specification.rst`: the specification, with the frame schedule, number formats, registers, resets, floorplan, power and clocking
 - `doc/interface.rst`: what is seen at the ports and registers, with the outcome wherever requests meet
 - `doc/design_review.rst`: the review of the plan and its fixes
-- `doc/integration.rst`: notes for chip integration
+- `doc/integration.rst`: notes for chip integration and the hand-off views
 - `doc/verification.rst`: the bench runs, coverage and the surviving mutants
-- `runs/`: the runs table and a record of each run that decided something
+- `runs/`: the runs table (`runs.csv`), sign-off's own record (`signoff.csv`) and a record of each run that decided something

@@ -54,7 +54,7 @@ places merge.
 What is not done
 ----------------
 
-The change is not yet in ``flow/synth.tcl``. It adds 176 flops and about 900 cells, so the outline, which the
+The change, ``runs/patches/synth_keepdc.diff``, is not yet in ``flow/synth.tcl``. It adds 176 flops and about 900 cells, so the outline, which the
 floorplan derives from cell area, and every later stage change with it. The layout run from an empty
 ``build/`` on this commit used the committed synthesis. The change goes in with the next full run, and the
 ``rtl`` row of the pending list stays until a routed layout passes the check.

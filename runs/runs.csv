@@ -27,3 +27,6 @@ grt_corridor80,5_grt,-1.056,-28.614,-0.273,0,,
 route_corridor80,6_route,,,,0,0,1891968
 eco_corridor80,6_final,-0.646,-20.4,0.041,,0,
 signoff_corridor80,6_final,-0.837,-43.02,-0.230,0,0,1271520
+make_signoff_clean,6_final,-0.837,-43.02,-0.230,0,0,1271520
+cts_gates_at_root,4_cts,0.043,0,0.028,,,
+eco_drivers_trial,6_final,-0.518,-24.22,0.025,,0,

@@ -15,13 +15,18 @@ The picture is the routed layout of the run in runs/route_signoff.rst (`make rou
 
 ## Status
 
-The block is **not signed off**. The whole flow has run from synthesis, every stage anew, to a routed, filled and
-streamed layout with no router violations, and the sign-off command has judged
-it in both modes at every corner. Timing, electrical rules, one antenna net and
-the RTL-to-layout equivalence are open, each in `signoff/pending` with its
-figure. The figures below come from that run (runs/route_signoff.rst) on the
-flow of commit 14c66ea and the RTL of commit f8675cc, unless a row names
-another run.
+The block is **not signed off**. `make signoff` has run as one command from an
+empty `build/` on a fresh clone of commit 154ffbf: it rebuilt every stage from
+synthesis to a routed, filled and streamed layout with no router violations,
+ran the project's own checks (7 of 7 passed) and the sign-off command in both
+modes at every corner, and ended with SIGNOFF OPEN: 26 checks passed, and
+timing, electrical rules, one antenna net and the RTL-to-layout proof are open,
+each in `signoff/pending` with its figure (runs/make_signoff_clean.rst). Its
+figures equal, to the last digit, those of the stage-by-stage run of
+runs/route_signoff.rst on the same flow (commit 14c66ea) and RTL (commit
+f8675cc), and the table gives them with the run that first recorded them.
+Later commits add run records and trial patches only and leave every stage's
+inputs as they were.
 
 RTL freeze: the RTL was frozen at commit f8675cc, the last commit that changed
 `rtl/` or `design.json`. A later RTL change needs a reason from a report, a
@@ -56,32 +61,37 @@ feed points, scan shift and four-state reset simulations of the final
 netlist), global and detailed routing without violations, DRC, LVS, the power grid
 and IR drop, power, and CI. Coverage runs in CI.
 
-The sign-off run's verdict was SIGNOFF FAIL: 24 checks passed, and rtl,
-structure, antenna, slack, electrical and faults failed. structure failed for
-want of an `[[allow]]` entry for three unread AHB inputs, and faults because
-two entries named text that the clean run prints too. Both entries were
-corrected after the run, and `--only structure` (7 of 7) and `--only faults`
-(4 of 4) then passed (runs/route_signoff.rst).
+The first sign-off run failed structure and faults as well, for want of an
+`[[allow]]` entry for three unread AHB inputs and because two fault entries
+named text that the clean run prints too. Both entries were corrected, and the
+run from an empty `build/` passed both checks.
 
 Open (each with its row in `signoff/pending`):
-- Setup at the slow corner, -0.837 ns. The worst paths start in the transform
-  engine and cross a placement buffer (buf_1) that drives 248 fF, and the
-  clock tree delays the engine's free-running flops by up to 0.9 ns against its
-  gated ones: the tree builder balanced the gated branch with a chain of twenty
-  buffers. The route stage does not repair after its antenna diodes. The timing
-  ECO stage (`make eco`, `flow/eco.tcl`) repairs on the extracted routed
-  database. On this layout it took setup to -0.646 ns (TNS -20.4 ns) and hold
-  to +0.041 ns by sign-off's own slack check, with 0 router violations, but its
-  rerouting left a new antenna net (ratio 521.78), so it is not yet part of the
-  chain (runs/route_signoff.rst).
-- Hold, -0.230 ns on scan and memory data pins between tree branches of
-  different depth, and the electrical rules (26 slew and 43 capacitance pins at
-  slow), for the same reason.
-- One antenna net (a spare flop's scan enable).
-- The RTL-to-layout proof: synthesis merged equal registers, so 150 registers
-  and 38 macro inputs have no partner, 138 products are undecided, and one lane
-  register (`u_fft.g_lane[0].u_lane.shift_product`) is reported different. The
-  gate-level bench passes on the final netlist. Not yet traced.
+- Setup at the slow corner, -0.837 ns, and hold, -0.230 ns at fast. The clock
+  gates hang as leaves under the two tap trees, so a gated register sees a tap
+  tree, the gate and its own tree in series, and the tree builder padded the
+  free-running registers with 175 delay buffers; the worst paths launch up to
+  0.9 ns late against a gated capture. A trial of the clock-tree stage that
+  keeps the gates at the root, places each at its registers' centre, spaces
+  buffers 200 um apart and balances the root's branches by the timer took
+  post-tree skew from 0.594 to 0.489 ns and the stage's setup from -0.188 to
+  +0.043 ns (runs/cts_gates_at_root.rst). It is kept as a patch in
+  `runs/patches/` for the next full run and was not routed.
+- The electrical rules (26 slew and 43 capacitance pins at slow): the route
+  stage does not repair after its antenna diodes, and the placement estimate
+  reads long nets at less than half their extracted load. The timing ECO stage
+  (`make eco`, `flow/eco.tcl`) repairs on the extracted routed database. On
+  this layout it took setup to -0.646 ns and hold to +0.041 ns but left a new
+  antenna net (ratio 521.78), so it is not part of the chain
+  (runs/route_signoff.rst). A trial that sizes drivers on the extracted load
+  first brought the slow capacitance pins to 6 and setup to -0.518 ns, with the
+  same antenna net left (runs/eco_extracted_drivers.rst, patch in `runs/patches/`).
+- One antenna net (a spare flop's scan enable, ratio 279.73).
+- The RTL-to-layout proof: 151 registers and 38 macro inputs. Synthesis merges
+  flops that load the same value (sign-extension bits, equal shift registers),
+  and the proof finds no partner for a merged bit. With `-keepdc` on the
+  synthesis script's `opt` passes the synthesized netlist passes the rtl check
+  (runs/rtl_merged_registers.rst); the patch goes in with the next full run.
 - The planned size. Every product costs about 1,900 cells here, because the
   kit has no full-adder cell, and the architecture holds twenty of them, so the
   block is 2.5 times the planned 32,000 cells at every value of NOTCH_SECTIONS.
@@ -105,8 +115,9 @@ Open (each with its row in `signoff/pending`):
 `build/` is a working folder and is never committed; `make` rebuilds every
 result from the committed files. Each stage reruns only when the content of
 its committed inputs changes. The flow pins 8 threads, so runs repeat exactly.
-From an empty `build/`, the flow to the routed database took 2 h 34 min and the
-sign-off run about 78 min on 15 cores.
+From an empty `build/`, `make signoff` took 3 h 46 min on 15 cores: 2 h 14 min
+to the routed database, 15 min for the views and the own checks, and 77 min for
+the sign-off command (runs/make_signoff_clean.rst).
 
 ## Tools
 
@@ -124,4 +135,4 @@ Only SIGNOFF PASS is signed off.
 - `doc/design_review.rst`: the review of the plan and its fixes
 - `doc/integration.rst`: notes for chip integration and the hand-off views
 - `doc/verification.rst`: the bench runs, coverage and the surviving mutants
-- `runs/`: the runs table (`runs.csv`), sign-off's own record (`signoff.csv`) and a record of each run that decided something
+- `runs/`: the runs table (`runs.csv`), sign-off's own record (`signoff.csv`), a record of each run that decided something, and in `runs/patches/` the changes of trials that wait for the next full run

@@ -117,7 +117,12 @@ Not done
 --------
 
 The patch is not yet in the flow, since the run from an empty ``build/`` of this commit used the committed
-tree. Routing, the typical corner's clock-pin slew and sign-off were not run on it. The gates' enable paths
+tree. The typical corner's clock-pin slew and sign-off were not run on it. A run of the flow with this patch
+and the synthesis patch of runs/rtl_merged_registers.rst together reached global route with no overflow, and
+after the route stage's repair on global-route parasitics read setup -1.502 ns (TNS -31.16 ns) and hold
++0.051 ns at slow, against -1.056 ns (TNS -28.61 ns) and -0.273 ns for the committed flow at the same point.
+The gain in hold held, and the setup gain of the tree stage did not. Its worst paths were not read, and the
+run had not reached detailed routing when this record was written. The gates' enable paths
 become the worst setup paths before repair (``u_fft.op_split[1]`` to the engine gate, -0.959 ns), and the
 repair closes them at the stage. Memory clock pins arrive 0.2 ns after the mean at slow, and their trees
 were not worked on.

@@ -75,8 +75,11 @@ Open (each with its row in `signoff/pending`):
   keeps the gates at the root, places each at its registers' centre, spaces
   buffers 200 um apart and balances the root's branches by the timer took
   post-tree skew from 0.594 to 0.489 ns and the stage's setup from -0.188 to
-  +0.043 ns (runs/cts_gates_at_root.rst). It is kept as a patch in
-  `runs/patches/` for the next full run and was not routed.
+  +0.043 ns (runs/cts_gates_at_root.rst). With the synthesis patch below as
+  well, global route then read setup -1.502 ns and hold +0.051 ns after repair,
+  against -1.056 and -0.273 ns on the committed flow, so the hold gain held and
+  the setup gain did not. The patch waits in `runs/patches/` for the next full
+  run.
 - The electrical rules (26 slew and 43 capacitance pins at slow): the route
   stage does not repair after its antenna diodes, and the placement estimate
   reads long nets at less than half their extracted load. The timing ECO stage

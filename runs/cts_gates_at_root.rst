@@ -121,8 +121,20 @@ tree. The typical corner's clock-pin slew and sign-off were not run on it. A run
 and the synthesis patch of runs/rtl_merged_registers.rst together reached global route with no overflow, and
 after the route stage's repair on global-route parasitics read setup -1.502 ns (TNS -31.16 ns) and hold
 +0.051 ns at slow, against -1.056 ns (TNS -28.61 ns) and -0.273 ns for the committed flow at the same point.
-The gain in hold held, and the setup gain of the tree stage did not. Its worst paths were not read, and the
-run had not reached detailed routing when this record was written. The gates' enable paths
+The gain in hold held, and the setup gain of the tree stage did not. Its worst paths (read on its global-route
+database with global-route parasitics) all end in notch section 2's product register, and lie in the data
+path, not in the tree::
+
+    g_notch[2].u_notch.operand_b[2]_reg/CLK   3.018     launch, behind the section's gate
+    place29301/X (sg13g2_buf_16)      0.056 pF   0.735 ns
+    _084502_/Y   (sg13g2_nand2_2)                0.732 ns   after place25000, 0.340 pF
+    place23596/X (sg13g2_buf_2)                  0.550 ns   after place23597, 0.274 pF
+    g_notch[2].u_notch.product[33]_reg/D     11.067     capture clock 9.875, slack -1.502
+
+Launch and capture are 0.29 ns apart. The multiply takes 8.05 ns in section 2 against 6.54 ns in section 1,
+whose product[33] meets timing (+0.034 ns), because three of its nets are long. The synthesis patch changed
+the netlist and with it the global placement, so the cause lies in the placement of that section. The run had
+not reached detailed routing when this record was written. The gates' enable paths
 become the worst setup paths before repair (``u_fft.op_split[1]`` to the engine gate, -0.959 ns), and the
 repair closes them at the stage. Memory clock pins arrive 0.2 ns after the mean at slow, and their trees
 were not worked on.

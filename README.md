@@ -77,9 +77,10 @@ Open (each with its row in `signoff/pending`):
   post-tree skew from 0.594 to 0.489 ns and the stage's setup from -0.188 to
   +0.043 ns (runs/cts_gates_at_root.rst). With the synthesis patch below as
   well, global route then read setup -1.502 ns and hold +0.051 ns after repair,
-  against -1.056 and -0.273 ns on the committed flow, so the hold gain held and
-  the setup gain did not. The patch waits in `runs/patches/` for the next full
-  run.
+  against -1.056 and -0.273 ns on the committed flow. The hold gain held; the
+  worst setup paths there lie in notch section 2's multiplier, whose placement
+  left three long nets (0.55 to 0.74 ns each), not in the tree. The patch waits
+  in `runs/patches/` for the next full run.
 - The electrical rules (26 slew and 43 capacitance pins at slow): the route
   stage does not repair after its antenna diodes, and the placement estimate
   reads long nets at less than half their extracted load. The timing ECO stage

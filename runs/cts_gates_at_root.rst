@@ -123,18 +123,24 @@ after the route stage's repair on global-route parasitics read setup -1.502 ns (
 +0.051 ns at slow, against -1.056 ns (TNS -28.61 ns) and -0.273 ns for the committed flow at the same point.
 The gain in hold held, and the setup gain of the tree stage did not. Its worst paths (read on its global-route
 database with global-route parasitics) all end in notch section 2's product register, and lie in the data
-path, not in the tree::
+path, not in the tree (fanout, capacitance in pF, slew, delay, arrival)::
 
-    g_notch[2].u_notch.operand_b[2]_reg/CLK   3.018     launch, behind the section's gate
-    place29301/X (sg13g2_buf_16)      0.056 pF   0.735 ns
-    _084502_/Y   (sg13g2_nand2_2)                0.732 ns   after place25000, 0.340 pF
-    place23596/X (sg13g2_buf_2)                  0.550 ns   after place23597, 0.274 pF
-    g_notch[2].u_notch.product[33]_reg/D     11.067     capture clock 9.875, slack -1.502
+                       0.029    0.000    3.018 ^ g_notch[2].u_notch.operand_b[2]_reg/CLK (sg13g2_sdfrbpq_2)
+         2    0.314    0.118    0.233    3.997 ^ rebuffer33268/X (sg13g2_buf_8)
+         3    0.056    0.076    0.735    4.732 ^ place29301/X (sg13g2_buf_16)
+         3    0.340    0.057    0.157    5.951 ^ place25000/X (sg13g2_buf_16)
+         1    0.008    0.157    0.732    6.683 v _084502_/Y (sg13g2_nand2_2)
+         2    0.274    0.151    0.239    8.667 ^ place23597/X (sg13g2_buf_8)
+         2    0.010    0.069    0.550    9.217 ^ place23596/X (sg13g2_buf_2)
+                       0.146    0.000   11.067 ^ g_notch[2].u_notch.product[33]_reg/D (sg13g2_sdfrbpq_1)
+                                        -1.502   slack (VIOLATED)
 
-Launch and capture are 0.29 ns apart. The multiply takes 8.05 ns in section 2 against 6.54 ns in section 1,
-whose product[33] meets timing (+0.034 ns), because three of its nets are long. The synthesis patch changed
-the netlist and with it the global placement, so the cause lies in the placement of that section. The run had
-not reached detailed routing when this record was written. The gates' enable paths
-become the worst setup paths before repair (``u_fft.op_split[1]`` to the engine gate, -0.959 ns), and the
+The capture clock (9.875 ns) is 0.29 ns earlier than the launch clock one period on (10.160 ns). The
+multiply takes 8.05 ns in section 2 against 6.54 ns in section 1, whose product[33] meets timing
+(+0.034 ns), and three of section 2's nets are long. The synthesis patch changed the netlist and with it the
+global placement; the long nets point to that section's placement, which was not examined. The run had not
+reached detailed routing when this record was written.
+
+The gates' enable paths become the worst setup paths before repair (``u_fft.op_split[1]`` to the engine gate, -0.959 ns), and the
 repair closes them at the stage. Memory clock pins arrive 0.2 ns after the mean at slow, and their trees
 were not worked on.

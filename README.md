@@ -78,8 +78,8 @@ Open (each with its row in `signoff/pending`):
   +0.043 ns (runs/cts_gates_at_root.rst). With the synthesis patch below as
   well, global route then read setup -1.502 ns and hold +0.051 ns after repair,
   against -1.056 and -0.273 ns on the committed flow. The hold gain held; the
-  worst setup paths there lie in notch section 2's multiplier, whose placement
-  left three long nets (0.55 to 0.74 ns each), not in the tree. The patch waits
+  worst setup paths there lie in the data path of notch section 2's
+  multiplier, which has three long nets (0.55 to 0.74 ns each), not in the tree. The patch waits
   in `runs/patches/` for the next full run.
 - The electrical rules (26 slew and 43 capacitance pins at slow): the route
   stage does not repair after its antenna diodes, and the placement estimate

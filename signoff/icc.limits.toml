@@ -1,7 +1,10 @@
 # limits of the specification for the icc block
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+# planned size after the first synthesis at NOTCH_SECTIONS = 3: twenty real products of about
+# 1,900 cells each in a kit without a full-adder cell put the block near 80,000 logic cells,
+# against the first estimate of about 32,000
+cells = 80000
 
 [timing]
 max_delay_ns = 7.0
@@ -88,3 +91,8 @@ max = 1024
 [[goal]]
 figure = "bench_latency_cycles"
 max = 2112
+
+# outline at RTL freeze: 1.6 to 1 at 53% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 3600000

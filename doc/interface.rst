@@ -74,9 +74,10 @@ a fixed number of cycles after sample n + 160 is accepted. Residuals leave in
 order, one for each accepted sample from sample 160 on. At the nominal rate
 the latency from the acceptance of sample n to its residual is therefore the
 same for every n and every delay D, and it is measured by the testbench as
-the figure ``latency_cycles`` (limit 2,112 cycles). When the input stops, the
-last 160 residuals wait for later samples. ``res_data`` holds its value
-between strobes.
+the figure ``latency_cycles`` (limit 2,112 cycles). A gap in the input delays
+every residual that has not yet left by the length of the gap, and when the
+input stops, the last 160 residuals wait for later samples. ``res_data`` holds
+its value between strobes.
 
 The values are those of the reference model. While the predictor is
 inactive, e(n) = x(n), the notch cascade output.
@@ -102,20 +103,48 @@ hsize other than 3'b010                     ERROR, no register is touched
 any transfer while the core is in reset     ERROR
 core reset asserted while a transfer waits  ERROR
 unmapped address                            OKAY, reads zero, writes ignored
-COEF_RE read or COEF_IM write while C busy  OKAY after more wait states, up to
-                                            about 420 clk cycles
+COEF_RE read or COEF_IM write while C is    OKAY after more wait states, at most
+held (below)                                938 ``hclk`` cycles at the nominal
+                                            input rate
 ==========================================  ====================================
 
 When requests meet
 ------------------
 
 Coefficient memory
-   C is single-port and shared by the bin unit (multiply pass, update pass)
-   and the AHB path. An AHB coefficient access waits until neither pass nor
-   the post-reset clear uses C, and is then done in one cycle. An AHB write
-   therefore lands between two passes: the next multiply pass uses it, and
-   the next update adds its gradient to it. A read returns the coefficient as
-   it stands between passes, never a half-updated pair.
+   C is single-port and shared by the bin unit and the AHB path. C is held
+   during the post-reset clear and from the start of an active frame's
+   multiply pass until that frame's update has written its last bin. In the
+   frame schedule of the specification the hold starts in cycle 713 after
+   the frame's boundary (cycle 345 for an active frame that follows an
+   inactive one) and ends with the write in cycle 622 after the next boundary
+   (cycle 470 + 8(D - 1) when the next frame is inactive). A coefficient
+   access (a COEF_RE read or a COEF_IM write) that reaches the core while C
+   is held waits, with ``hreadyout`` low, until the hold ends. Any other
+   coefficient access is done at once, in one cycle of C. Every access
+   therefore falls between the end of one update and the start of the next
+   multiply pass. A written value is the W that the next multiply pass uses,
+   and the update that follows adds its step to it. A read returns W as it
+   stands between two frames, never a half-updated pair.
+
+   The longest wait belongs to an access that reaches the core just as the
+   multiply pass of the first active frame after inactive ones starts. It is
+   held for 1,302 ``clk`` cycles and then crosses back, which at the nominal
+   input rate gives 938 ``hclk`` cycles of wait states at 100 MHz (9.4 us).
+   On a stream of active frames the hold is at most 934 ``clk`` cycles, and
+   the wait at most 676 ``hclk`` cycles (6.8 us). If the input stops while C
+   is held, the update may wait for samples that have not arrived, and the
+   access then waits until they arrive and the update ends, or until a core
+   reset ends it with ERROR.
+PRED_EN and PRED_ACTIVE
+   The update of the last active frame runs after the boundary that samples
+   PRED_EN as zero, and STATUS.PRED_ACTIVE stays one until that update has
+   written its last bin (cycle 470 + 8(D - 1) after that boundary in the
+   frame schedule). W therefore changes only by host writes while
+   PRED_ACTIVE reads zero. A host that clears PRED_EN, waits until
+   PRED_ACTIVE reads zero and then writes W keeps exactly the values that it
+   wrote, and the first active frame after PRED_EN is set again multiplies by
+   them.
 Control writes
    CTRL.PRED_EN and CTRL.MU written at any time take effect at the next frame
    boundary and hold for that frame's passes, including its update. A
@@ -135,8 +164,11 @@ ERR_ENERGY and FRAME_COUNT
 Reset of the AHB domain alone
    ``hresetn`` resets the AHB front end at once. A register write that the
    core has already taken completes with the data that was sent, and one it
-   has not taken is not done, so no register ever receives partial data. The
-   sample path and the frame engine do not notice.
+   has not taken is not done, so no register ever receives partial data. A
+   coefficient access that the core has taken also finishes, and the first
+   transfer after the reset waits until it has, which can take as long as
+   the longest coefficient wait above. The sample path and the frame engine
+   do not notice.
 Reset of the core domain alone
    ``rst_n`` resets every core register, the notch states and the sequencer,
    and starts the post-reset clear. A transfer that waits for the core when

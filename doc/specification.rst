@@ -65,9 +65,17 @@ e(n) = x(n), and W is not updated. A frame is active when CTRL.PRED_EN was
 one at its boundary.
 
 Residual e(n) leaves on ``res_valid``/``res_data`` when sample n + K has been
-accepted, with K = 160, a fixed number of cycles after that acceptance. At the
-nominal input rate every residual therefore leaves a fixed number of cycles
-after its own sample, the same for every sample and every D.
+accepted, with K = 160, a fixed number of cycles after that acceptance. The
+output is therefore a fixed delay of 160 samples, which the equalizer's timing
+recovery sees as a constant delay. At the nominal input rate every residual
+leaves a fixed number of cycles after its own sample, the same for every
+sample and every D, and the 2,112-cycle limit is met on this continuous stream
+(Frame schedule). The block works on whole frames, so the residuals of a frame
+that is still being filled always wait for its samples. A gap in the input
+therefore delays every residual that has not yet left by the length of the
+gap. Residuals are not released by elapsed time instead, because such a
+release cannot help the frame being filled and would need the acceptance time
+of every outstanding sample.
 
 Frame schedule
 --------------
@@ -76,38 +84,71 @@ The work of frame k is split between two boundaries. The prediction (passes 1
 to 3) can start at frame k's own boundary, and the residual and update
 (passes 4 to 6) must wait until x(128k + 127) has arrived, which is D - 1
 samples after frame k + 1's boundary. The engine therefore runs, from each
-boundary of frame k + 1, the load of frame k + 1, the residual, error
-transform and update of frame k, and then the forward transform, multiply and
-inverse transform of frame k + 1. Each radix-4 stage reads and writes one
-word of each bank per cycle, 32 cycles plus a pipeline gap of about 10.
+boundary of frame k + 1, the load of frame k + 1, the residual and error
+transform of frame k, and then the forward transform, multiply pass and
+inverse transform of frame k + 1. The bin unit updates W with frame k's
+gradient beside the engine, while E(k) is split and frame k + 1's forward
+transform runs.
 
-==========================================================  ======  ============
-pass, from the boundary of frame k + 1                      cycles  binds
-==========================================================  ======  ============
-load of frame k + 1 with its first radix-2 stage            147     O, both ports
-residual of frame k with the error transform's radix-2      78      O, R, banks
-three radix-4 stages of frame k's error transform           126     banks
-split of E(k) with the update of W (two C accesses a bin)   268     C, H
-three radix-4 stages of frame k + 1's forward transform     126     banks
-split, multiply by W, merge and inverse radix-2, frame k+1  140     C, H
-three radix-4 stages of frame k + 1's inverse transform     126     banks
-total                                                       1011    13 under
-==========================================================  ======  ============
+The engine runs the three radix-4 stages of a transform back to back, one
+butterfly a cycle, 32 cycles a stage. A run of stages that follows a radix-2
+pass waits a drain of 5 cycles, so that the last radix-2 writes land before
+they are read, and every run of stages ends with a tail of 6 cycles for its
+last writes. Each hand-over between passes costs 2 or 3 cycles.
+
+The table gives the schedule from the boundary of an active frame k + 1 that
+follows an active frame k. Cycle 0 is the cycle in which the sequencer takes
+the boundary, 14 cycles after the cycle in which ``smp_valid`` presents sample
+128(k + 1) - D (with three notch sections, and one cycle more for each further
+section). A pass occupies the cycles from its start up to the cycle before its
+end, in which the engine is free for the next pass. The schedule is the same
+for every D from 1 to 16, because the load outlasts the wait for
+x(128k + 127).
+
+============================================================  =====  ===  ======  =============
+pass                                                          start  end  cycles  binds
+============================================================  =====  ===  ======  =============
+load of frame k + 1 with its first radix-2 stage              2      151  149     O, both ports
+residual of frame k with the error transform's radix-2        154    239  85      O, R, banks
+three radix-4 stages of frame k's error transform             244    346  102     banks
+split of E(k) into H                                          348    607  259     banks, H
+update of W with frame k's gradient, in the bin unit          358    623  265     C, H
+three radix-4 stages of frame k + 1's forward transform       609    711  102     banks
+split, multiply by W, merge and inverse radix-2, frame k + 1  713    863  150     banks, C, H
+three radix-4 stages of frame k + 1's inverse transform       868    970  102     banks
+============================================================  =====  ===  ======  =============
+
+The update starts when the first error bin reaches the bin unit and writes
+its last bin in cycle 622. Frame k + 1's multiply pass reads W from cycle 713,
+so the one-block delay holds with 90 cycles to spare. The engine is free for
+the next frame from cycle 970, 54 cycles (5%) before the next boundary at the
+nominal rate.
 
 The load must start at the boundary, because the oldest word of the block is
-overwritten by the next sample eight cycles later. The update of frame k ends
-before frame k + 1's multiply pass, as the one-block delay requires. The
-prediction of frame k + 1 waits in the banks for its residual pass at the next
-boundary, so the load of frame k + 2 writes the other half of the banks. For
-an inactive frame the prediction and update passes are skipped, so the short
-frame interval that follows a change of D (down to 904 cycles, which only
-happens while the predictor is inactive) never meets a full schedule.
+overwritten by the next sample eight cycles later. The prediction of frame
+k + 1 waits in the banks for its residual pass at the next boundary, so the
+load of frame k + 2 writes the other half of the banks.
 
-The residual of x(128k) is written about 160 cycles after frame k + 1's
-boundary, which comes 8 (128 - D) cycles after x(128k) for D = 1, the worst
-case. It leaves when sample 128k + 160 is accepted, 1,280 cycles after
-x(128k), a fixed delay later. This is the output latency, against the limit
-of 2,112 cycles.
+When frame k is inactive, its residual pass has no error transform and ends
+in cycle 239, and W is not updated. If frame k + 1 is active, its forward
+transform then runs from cycle 241 to 343, and its multiply pass starts in
+cycle 345 and ends with the inverse transform in cycle 602.
+
+When frame k + 1 is inactive there is no load, forward, multiply or inverse
+pass. The residual pass of frame k then starts in cycle 3 + 8(D - 1), as soon
+as x(128k + 127) is in O. If frame k was active, its error transform, split
+and update follow in the order above, and the update writes its last bin in
+cycle 470 + 8(D - 1). The short frame interval that follows a change of D
+(down to 904 cycles, which only happens while the predictor is inactive)
+therefore never meets a full schedule.
+
+The residual of x(128k) reaches R about 165 cycles after frame k + 1's
+boundary, which comes 8(128 - D) cycles after x(128k), so no later than about
+1,181 cycles after x(128k) (D = 1). It leaves when sample 128k + 160 is
+accepted, 1,280 cycles after x(128k) at the nominal rate, and ``res_valid``
+follows that acceptance by a fixed 5 cycles. The output latency of 1,285
+cycles is the same for every sample and every D, against the limit of 2,112
+cycles.
 
 Number formats and rounding
 ---------------------------
@@ -240,9 +281,9 @@ The register file sits in the core domain. All registers are 32 bits, at
 word addresses; only 32-bit transfers are accepted. Unmapped addresses read
 zero and ignore writes, with an OKAY response.
 
-=======  ===========  ======  ==============  ======================================
+=======  ============ ======  ==============  ======================================
 offset   name         access  reset           fields
-=======  ===========  ======  ==============  ======================================
+=======  ============ ======  ==============  ======================================
 0x000    ID           RO      0x1CC0_0A00     block identifier
 0x004    CTRL         RW      0xFF00_0020     PRED_EN [0], MU [7:4], DELAY_M1 [11:8],
                                               ELIMIT [31:24]
@@ -257,7 +298,7 @@ offset   name         access  reset           fields
 0x024    FRAME_CYCLES RO      0               [15:0] largest engine occupancy, below
 0x040    NOTCH_C(i)   RW      0               [17:0] c of section i, sign extended,
                                               i = 0 to NOTCH_SECTIONS - 1
-=======  ===========  ======  ==============  ======================================
+=======  ============ ======  ==============  ======================================
 
 CTRL.PRED_EN and CTRL.MU are sampled at every frame boundary and hold for
 that frame's passes. The delay D is DELAY_M1 + 1. It is copied into the
@@ -274,19 +315,27 @@ it returned as one. An event in the same cycle as the clearing read leaves
 its bit set. READY and PRED_ACTIVE are live. Bit 11 is reserved and reads
 zero.
 
+PRED_ACTIVE rises at the first frame boundary that samples PRED_EN as one.
+The update of the last active frame runs after the next boundary, so after a
+boundary that samples PRED_EN as zero PRED_ACTIVE stays one until that update
+has written its last bin. W therefore changes only by host writes while
+PRED_ACTIVE reads zero.
+
 FRAME_CYCLES holds the largest number of cycles, since the core reset, from a
-frame boundary until the frame engine has finished the frame's last pass
-(the split of the error spectrum) and is free for the next frame. The
-coefficient update runs after that, beside the next frame's first passes,
-and is not counted.
+frame boundary to the end of the inverse transform of the frame loaded at that
+boundary, when the engine is free for the next frame (cycle 970 in the frame
+schedule). For a boundary without a prediction the count ends when the
+engine's last pass ends, which is earlier.
 
 Coefficient access goes through COEF_ADDR. A write to COEF_RE holds the real
 part. A write to COEF_IM writes {COEF_IM, held COEF_RE} to word COEF_ADDR of
 C. A read of COEF_RE reads word COEF_ADDR of C, returns its real part and
 holds its imaginary part, which a following read of COEF_IM returns. Word k
 of C holds bin k (0 to 128), real part in bits [23:0], imaginary part in
-bits [47:24]. A coefficient access waits, with wait states on AHB, while C is
-in use by a multiply pass, an update pass or the post-reset clear.
+bits [47:24]. A coefficient access waits, with wait states on AHB, during the
+post-reset clear and from the start of an active frame's multiply pass until
+that frame's update has written its last bin. The interface states the
+outcome and the longest wait.
 
 Resets
 ------

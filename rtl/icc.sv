@@ -284,6 +284,7 @@ module icc #(
   logic [31:0] bin_data;
   logic        prod_valid;
   logic [31:0] prod_data;
+  logic        update_done;
 
   icc_seq u_seq (
     .clk             (clk),
@@ -295,6 +296,7 @@ module icc #(
     .frame_full      (frame_full),
     .pass_done       (engine_done),
     .residual_done   (pass_done),
+    .update_done     (update_done),
     .clear           (clear),
     .clear_addr      (clear_addr),
     .ready           (ready),
@@ -354,6 +356,7 @@ module icc #(
     .bin_data        (bin_data),
     .prod_valid      (prod_valid),
     .prod_data       (prod_data),
+    .update_done     (update_done),
     .coef_req        (coef_req),
     .coef_write      (coef_write),
     .coef_addr       (coef_addr),

@@ -12,6 +12,7 @@ module icc_bin (
   input  logic [31:0] bin_data,
   output logic        prod_valid,
   output logic [31:0] prod_data,
+  output logic        update_done,
   input  logic        coef_req,
   input  logic        coef_write,
   input  logic [7:0]  coef_addr,
@@ -20,7 +21,6 @@ module icc_bin (
   output logic [47:0] coef_rdata
 );
 
-  localparam logic [1:0] PART_WORD = 2'd0;
   localparam logic [1:0] PART_LOW = 2'd1;
   localparam logic [1:0] PART_HIGH = 2'd2;
 
@@ -75,6 +75,7 @@ module icc_bin (
   logic [47:0] coef_capture;
   logic        access_pending;
   logic        access_capture;
+  logic        coef_hold;
   logic        coef_busy;
 
   // multiply pipeline
@@ -88,7 +89,7 @@ module icc_bin (
   logic [3:0]  mu_q;
   logic [15:0] gradient_rounding;
   logic [6:0]  update_valid;
-  logic [2:0][1:0] update_part;
+  logic [2:0]  update_bin_zero;
   logic [6:0][7:0] update_bin;
   logic [31:0] spectrum_held;
 
@@ -168,7 +169,6 @@ module icc_bin (
   // 128; an error bin reads A(k) at once and writes E(k) a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_read <= 1'b0;
       held_write <= 1'b0;
       held_addr <= 8'd0;
       held_wdata <= 32'd0;
@@ -177,11 +177,9 @@ module icc_bin (
       error_high <= 1'b0;
       error_addr <= 8'd0;
     end else begin
-      held_read <= 1'b0;
       held_write <= 1'b0;
       error_write <= 1'b0;
       if (in_valid & in_error) begin
-        held_read <= 1'b1;
         held_addr <= {1'b0, in_index[7] ? 7'd0 : in_index[6:0]};
         error_write <= in_index != 8'd0;
         error_high <= in_index[7];
@@ -210,20 +208,35 @@ module icc_bin (
     .rdata(held_rdata)
   );
 
+  // the update pipeline's first stages mark the read and its capture
+  assign held_read = update_valid[0];
+  assign held_capture_enable = update_valid[1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_capture_enable <= 1'b0;
       held_capture <= 32'd0;
-    end else begin
-      held_capture_enable <= held_read;
-      if (held_capture_enable) begin
-        held_capture <= held_rdata;
-      end
+    end else if (held_capture_enable) begin
+      held_capture <= held_rdata;
     end
   end
 
   // coefficient access, served while no pass or clear owns C
-  assign coef_busy = clear_q | multiply_active_q | (|update_valid) | update_we;
+  // an access waits from the start of an active frame's multiply pass until
+  // that frame's update has written its last bin, so that every host access
+  // falls between two frames
+  assign update_done = update_we & ~(|update_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_hold <= 1'b0;
+    end else if (multiply_active_q) begin
+      coef_hold <= 1'b1;
+    end else if (update_done) begin
+      coef_hold <= 1'b0;
+    end
+  end
+
+  assign coef_busy = clear_q | multiply_active_q | coef_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -305,15 +318,15 @@ module icc_bin (
   end
 
   // multiply pass: Y = A W, with W read while A waits three cycles
+  assign multiply_addr = update_bin[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_read <= 1'b0;
-      multiply_addr <= 8'd0;
       multiply_pipe <= 6'd0;
       prod_valid <= 1'b0;
     end else begin
       multiply_read <= in_valid & ~in_error & multiply_active_q;
-      multiply_addr <= in_index;
       multiply_pipe <= {multiply_pipe[4:0], in_valid & ~in_error};
       prod_valid <= multiply_pipe[5];
     end
@@ -321,16 +334,17 @@ module icc_bin (
 
   // update: each error bin reads W(k) five cycles after it arrives and
   // writes it back three cycles later, so reads and writes of C alternate
+  assign update_read = update_valid[4];
+  assign update_raddr = update_bin[4];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_start <= 1'b0;
       mu_q <= 4'd0;
       gradient_rounding <= 16'd0;
       update_valid <= 7'd0;
-      update_part <= '0;
+      update_bin_zero <= 3'd0;
       update_bin <= '0;
-      update_read <= 1'b0;
-      update_raddr <= 8'd0;
     end else begin
       update_start <= in_valid & in_error & (in_index == 8'd0);
       if (update_start) begin
@@ -338,10 +352,8 @@ module icc_bin (
         gradient_rounding <= update_mu == 4'd0 ? 16'd0 : 16'd1 << (update_mu - 4'd1);
       end
       update_valid <= {update_valid[5:0], in_valid & in_error};
-      update_part <= {update_part[1:0], in_index[7] ? PART_HIGH : (in_index == 8'd0 ? PART_LOW : PART_WORD)};
+      update_bin_zero <= {update_bin_zero[1:0], in_index == 8'd0};
       update_bin <= {update_bin[5:0], in_index};
-      update_read <= update_valid[3];
-      update_raddr <= update_bin[3];
     end
   end
 
@@ -363,7 +375,8 @@ module icc_bin (
 
   // multiplier operands
   assign gradient_mode = update_valid[2];
-  assign spectrum_held = select_part(held_capture, update_part[2]);
+  // bin 128 has bit 7 set, bin 0 takes the low half of word 0
+  assign spectrum_held = select_part(held_capture, {update_bin[2][7], update_bin_zero[2]});
 
   always_ff @(posedge bin_clock or negedge rst_n) begin
     if (!rst_n) begin

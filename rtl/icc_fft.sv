@@ -184,7 +184,11 @@ module icc_fft (
   logic       front_last;
 
   // read side, issue to capture
+  logic [3:0][4:0]  issue_word;
   logic [3:0]       read_enable;
+  logic [2:0]       read_source;
+  logic [3:0][2:0]  read_lane_bits;
+  logic [1:0][1:0]  read_parity_bits;
   logic [3:0][7:0]  read_address;
   logic [3:0][31:0] read_data;
   logic [3:0][31:0] capture;
@@ -198,7 +202,8 @@ module icc_fft (
   logic [2:0]       read_inverse;
   logic [2:0][1:0]  read_rotation;
   logic [2:0][6:0]  read_base;
-  logic [2:0][1:0]  read_span;
+  logic [1:0]       read_span_first;
+  logic [2:1][1:0]  read_span;
   logic [2:0][2:0]  read_region;
   logic [2:0][7:0]  read_slot;
   logic [2:0][7:0]  read_bin;
@@ -218,7 +223,7 @@ module icc_fft (
   logic [4:0]       op_error;
   logic [1:0][7:0]  op_slot;
   logic [4:0][7:0]  op_bin;
-  logic [4:0]       op_merge;
+  logic [2:0]       op_merge;
 
   // butterfly adders
   logic [16:0] partial_re [4];
@@ -228,9 +233,13 @@ module icc_fft (
 
   // twiddle angles
   logic [7:0]       stage_angle;
+  logic [7:0]       angle_single;
+  logic [7:1]       angle_double;
+  logic [7:2]       angle_triple;
   logic [3:1][7:0]  angle;
   logic [1:0]       split_form;
   logic [1:0]       lane_form;
+  logic             main_inverse;
   logic [1:0]       main_form;
   logic [7:0]       merge_angle;
   logic [1:0]       merge_form;
@@ -240,8 +249,15 @@ module icc_fft (
   // lane inputs and results
   logic [3:0][35:0] lane_operand;
   logic [3:0][31:0] lane_twiddle;
+  logic             split_fused;
+  logic             merge_fused;
+  logic [33:0]      split_fused_value;
+  logic [33:0]      merge_fused_value;
   logic [3:0]       lane_fused;
   logic [3:0][33:0] lane_fused_value;
+  logic [1:0]       main_lane_shift;
+  logic [1:0]       split_lane_shift;
+  logic [1:0]       merge_lane_shift;
   logic [3:0][1:0]  lane_shift;
   logic [3:0][31:0] lane_result;
   logic [31:0]      split_second;
@@ -253,7 +269,12 @@ module icc_fft (
   logic [1:0]       main_shift;
 
   // write side
+  logic [3:0][4:0]  result_word;
+  logic [1:0]       write_parity_enable;
   logic [3:0]       write_enable;
+  logic [2:0]       write_region;
+  logic [3:0][2:0]  write_lane_bits;
+  logic [1:0][1:0]  write_parity_bits;
   logic [3:0][7:0]  write_address;
   logic [3:0][31:0] write_data;
   logic [1:0]       write_rotation;
@@ -571,10 +592,21 @@ module icc_fft (
   end
 
   // read issue
+  // bits 2 and 0 of a lane's word follow the parity of its bank and the
+  // region bits are common, so the banks share those address flops
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      issue_word[b] = lane_word(issue_stage ? issue_base[6:2] : single_position[6:2], issue_span, 2'(b) - issue_rotation);
+      read_address[b] = {read_source, read_lane_bits[b][2:1], read_parity_bits[b % 2][1], read_lane_bits[b][0], read_parity_bits[b % 2][0]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 4'd0;
-      read_address <= '0;
+      read_source <= 3'd0;
+      read_lane_bits <= '0;
+      read_parity_bits <= '0;
       read_stage <= 3'd0;
       read_word <= 3'd0;
       read_zero <= 3'd0;
@@ -590,9 +622,13 @@ module icc_fft (
       read_slot <= '0;
       read_bin <= '0;
     end else begin
+      read_source <= issue_source;
       for (int b = 0; b < 4; b++) begin
         read_enable[b] <= issue_stage | (issue_single & (issue_rotation == 2'(b)));
-        read_address[b] <= {issue_source, lane_word(issue_stage ? issue_base[6:2] : single_position[6:2], issue_span, 2'(b) - issue_rotation)};
+        read_lane_bits[b] <= {issue_word[b][4:3], issue_word[b][1]};
+      end
+      for (int p = 0; p < 2; p++) begin
+        read_parity_bits[p] <= {issue_word[p][2], issue_word[p][0]};
       end
       read_stage <= {read_stage[1:0], issue_stage};
       read_word <= {read_word[1:0], issue_split | issue_y};
@@ -604,12 +640,15 @@ module icc_fft (
       read_inverse <= {read_inverse[1:0], kind == KIND_MULTIPLY};
       read_rotation <= {read_rotation[1:0], issue_rotation};
       read_base <= {read_base[1:0], issue_base};
-      read_span <= {read_span[1:0], issue_span};
+      read_span <= {read_span[1], read_span_first};
       read_region <= {read_region[1:0], issue_region};
       read_slot <= {read_slot[1:0], launch_slot};
       read_bin <= {read_bin[1:0], launch_bin};
     end
   end
+
+  // the span of a stage read is its stage, which the low source bits hold
+  assign read_span_first = read_stage[0] ? read_source[1:0] : SPAN_1;
 
   // banks
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -671,7 +710,7 @@ module icc_fft (
       op_split <= 5'd0;
       op_slot <= '0;
       op_bin <= '0;
-      op_merge <= 5'd0;
+      op_merge <= 3'd0;
       y_valid <= 1'b0;
       des_start <= 1'b0;
     end else begin
@@ -685,7 +724,7 @@ module icc_fft (
       op_split <= {op_split[3:0], read_split[2]};
       op_slot <= {op_slot[0], read_slot[2]};
       op_bin <= {op_bin[3:0], read_bin[2]};
-      op_merge <= {op_merge[3:2], merge_slot, 2'b00};
+      op_merge <= {op_merge[1:0], merge_slot};
       y_valid <= read_y[2];
       des_start <= read_y[2] & read_first[2];
     end
@@ -716,9 +755,11 @@ module icc_fft (
         partial_re[q] <= 17'd0;
         partial_im[q] <= 17'd0;
       end
-      angle <= '0;
+      angle_single <= 8'd0;
+      angle_double <= 7'd0;
+      angle_triple <= 6'd0;
       lane_form <= FORM_FORWARD;
-      main_form <= FORM_FORWARD;
+      main_inverse <= 1'b0;
     end else begin
       partial_re[0] <= {operand[0][15], operand[0][15:0]} + {operand[2][15], operand[2][15:0]};
       partial_im[0] <= {operand[0][31], operand[0][31:16]} + {operand[2][31], operand[2][31:16]};
@@ -728,13 +769,19 @@ module icc_fft (
       partial_im[2] <= {operand[1][31], operand[1][31:16]} + {operand[3][31], operand[3][31:16]};
       partial_re[3] <= {operand[1][15], operand[1][15:0]} - {operand[3][15], operand[3][15:0]};
       partial_im[3] <= {operand[1][31], operand[1][31:16]} - {operand[3][31], operand[3][31:16]};
-      angle[1] <= op_split[0] ? op_bin[0] : stage_angle;
-      angle[2] <= op_pair[0] ? {op_base[0][6:0], 1'b0} : {stage_angle[6:0], 1'b0};
-      angle[3] <= stage_angle + {stage_angle[6:0], 1'b0};
+      angle_single <= op_split[0] ? op_bin[0] : stage_angle;
+      angle_double <= op_pair[0] ? op_base[0][6:0] : stage_angle[6:0];
+      angle_triple <= stage_angle[7:2] + {stage_angle[6:2], 1'b0};
       lane_form <= split_form;
-      main_form <= op_inverse[0] ? FORM_INVERSE : FORM_FORWARD;
+      main_inverse <= op_inverse[0];
     end
   end
+
+  // the double angle is even and the triple angle a multiple of four
+  assign angle[1] = angle_single;
+  assign angle[2] = {angle_double, 1'b0};
+  assign angle[3] = {angle_triple, 2'b00};
+  assign main_form = main_inverse ? FORM_INVERSE : FORM_FORWARD;
 
   // second butterfly adders
   always_comb begin
@@ -800,9 +847,13 @@ module icc_fft (
     if (!rst_n) begin
       lane_operand <= '0;
       lane_twiddle <= '0;
-      lane_fused <= 4'd0;
-      lane_fused_value <= '0;
-      lane_shift <= '0;
+      split_fused <= 1'b0;
+      merge_fused <= 1'b0;
+      split_fused_value <= '0;
+      merge_fused_value <= '0;
+      main_lane_shift <= 2'd0;
+      split_lane_shift <= 2'd0;
+      merge_lane_shift <= 2'd0;
     end else begin
       lane_operand[0] <= {butterfly_im[0], butterfly_re[0]};
       lane_operand[1] <= op_split[1] ? {split_difference[33], split_difference[33:17], split_difference[16], split_difference[16:0]} : {butterfly_im[1], butterfly_re[1]};
@@ -811,20 +862,26 @@ module icc_fft (
       lane_twiddle[1] <= {table_im[1], table_re[1]};
       lane_twiddle[2] <= {table_im[2], table_re[2]};
       lane_twiddle[3] <= {table_im[3], table_re[3]};
-      lane_fused <= {merge_slot, 1'b0, op_split[1], 1'b0};
-      lane_fused_value[1] <= split_sum;
-      lane_fused_value[3] <= merge_sum;
-      lane_shift[0] <= main_shift;
-      lane_shift[1] <= op_split[1] ? SHIFT_16 : main_shift;
-      lane_shift[2] <= main_shift;
-      lane_shift[3] <= merge_slot ? SHIFT_14 : main_shift;
+      split_fused <= op_split[1];
+      merge_fused <= merge_slot;
+      split_fused_value <= split_sum;
+      merge_fused_value <= merge_sum;
+      main_lane_shift <= main_shift;
+      split_lane_shift <= op_split[1] ? SHIFT_16 : main_shift;
+      merge_lane_shift <= merge_slot ? SHIFT_14 : main_shift;
     end
   end
+
+  // lanes 1 and 3 take the split and merge sums, lanes 0 and 2 share one shift
+  assign lane_fused = {merge_fused, 1'b0, split_fused, 1'b0};
+  assign lane_fused_value = {merge_fused_value, 34'd0, split_fused_value, 34'd0};
+  assign lane_shift = {merge_lane_shift, main_lane_shift, split_lane_shift, main_lane_shift};
 
   // lanes: products, combine, round and saturate
   for (genvar l = 0; l < 4; l++) begin : g_lane
     icc_fft_lane #(
-      .MULTIPLY(l != 0)
+      .MULTIPLY(l != 0),
+      .FUSED(l % 2 == 1)
     ) u_lane (
       .clk(engine_clock),
       .rst_n(rst_n),
@@ -855,16 +912,32 @@ module icc_fft (
   end
 
   // write permutation
+  // a radix-2 pair writes two banks of one parity, so the enables and address
+  // bits 2 and 0 are shared by parity as on the read side
   assign write_rotation = bank_of(op_base[4]);
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      result_word[b] = lane_word(op_base[4][6:2], op_span[4], 2'(b) - write_rotation);
+      write_enable[b] = write_parity_enable[b % 2];
+      write_address[b] = {write_region, write_lane_bits[b][2:1], write_parity_bits[b % 2][1], write_lane_bits[b][0], write_parity_bits[b % 2][0]};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_enable <= 4'd0;
-      write_address <= '0;
+      write_parity_enable <= 2'd0;
+      write_region <= 3'd0;
+      write_lane_bits <= '0;
+      write_parity_bits <= '0;
     end else begin
+      write_region <= op_region[4];
       for (int b = 0; b < 4; b++) begin
-        write_enable[b] <= op_write[4] & (~op_pair[4] | (2'(b) == write_rotation) | (2'(b) == write_rotation + 2'd2));
-        write_address[b] <= {op_region[4], lane_word(op_base[4][6:2], op_span[4], 2'(b) - write_rotation)};
+        write_lane_bits[b] <= {result_word[b][4:3], result_word[b][1]};
+      end
+      for (int p = 0; p < 2; p++) begin
+        write_parity_enable[p] <= op_write[4] & (~op_pair[4] | (2'(p) == write_rotation) | (2'(p) == write_rotation + 2'd2));
+        write_parity_bits[p] <= {result_word[p][2], result_word[p][0]};
       end
     end
   end

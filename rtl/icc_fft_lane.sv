@@ -1,5 +1,6 @@
 module icc_fft_lane #(
-  parameter bit MULTIPLY = 1'b1
+  parameter bit MULTIPLY = 1'b1,
+  parameter bit FUSED = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,27 +9,20 @@ module icc_fft_lane #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] twiddle_re,
   input  logic [15:0] twiddle_im,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        fused,
   input  logic [16:0] fused_re,
   input  logic [16:0] fused_im,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]  shift,
   output logic [15:0] result_re,
   output logic [15:0] result_im
 );
 
   // products kept in carry-save form
-  logic [35:0]        product_re;
-  logic [35:0]        product_im;
-  logic [35:0]        carry_re;
-  logic [35:0]        carry_im;
   logic [35:0]        save_re;
   logic [35:0]        save_im;
   logic [35:0]        save_carry_re;
   logic [35:0]        save_carry_im;
-  logic signed [16:0] fused_re_product;
-  logic signed [16:0] fused_im_product;
-  logic               fused_product;
   logic [1:0]         shift_product;
   // the bits below the smallest shift only feed carries
   /* verilator lint_off UNUSEDSIGNAL */
@@ -63,6 +57,11 @@ module icc_fft_lane #(
   end
 
   if (MULTIPLY) begin : g_multiply
+    logic [35:0] product_re;
+    logic [35:0] product_im;
+    logic [35:0] carry_re;
+    logic [35:0] carry_im;
+
     icc_fft_product #(
       .XW(16),
       .YW(18),
@@ -92,38 +91,72 @@ module icc_fft_lane #(
       .sum(product_im),
       .carry(carry_im)
     );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        save_re <= '0;
+        save_im <= '0;
+        save_carry_re <= '0;
+        save_carry_im <= '0;
+      end else begin
+        save_re <= product_re;
+        save_im <= product_im;
+        save_carry_re <= carry_re;
+        save_carry_im <= carry_im;
+      end
+    end
   end else begin : g_scale
-    assign product_re = {{4{operand_re[17]}}, operand_re, 14'd0};
-    assign product_im = {{4{operand_im[17]}}, operand_im, 14'd0};
-    assign carry_re = '0;
-    assign carry_im = '0;
+    // the operand is held once and scaled by 2^14 on the way out
+    logic [17:0] scale_re;
+    logic [17:0] scale_im;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        scale_re <= '0;
+        scale_im <= '0;
+      end else begin
+        scale_re <= operand_re;
+        scale_im <= operand_im;
+      end
+    end
+
+    assign save_re = {{4{scale_re[17]}}, scale_re, 14'd0};
+    assign save_im = {{4{scale_im[17]}}, scale_im, 14'd0};
+    assign save_carry_re = '0;
+    assign save_carry_im = '0;
   end
 
-  // products
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      save_re <= '0;
-      save_im <= '0;
-      save_carry_re <= '0;
-      save_carry_im <= '0;
-      fused_re_product <= '0;
-      fused_im_product <= '0;
-      fused_product <= 1'b0;
       shift_product <= 2'd0;
     end else begin
-      save_re <= product_re;
-      save_im <= product_im;
-      save_carry_re <= carry_re;
-      save_carry_im <= carry_im;
-      fused_re_product <= fused_re;
-      fused_im_product <= fused_im;
-      fused_product <= fused;
       shift_product <= shift;
     end
   end
 
-  assign fused_re_scaled = fused_product ? {{5{fused_re_product[16]}}, fused_re_product, 14'd0} : 36'd0;
-  assign fused_im_scaled = fused_product ? {{5{fused_im_product[16]}}, fused_im_product, 14'd0} : 36'd0;
+  if (FUSED) begin : g_fused
+    logic signed [16:0] fused_re_product;
+    logic signed [16:0] fused_im_product;
+    logic               fused_product;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fused_re_product <= '0;
+        fused_im_product <= '0;
+        fused_product <= 1'b0;
+      end else begin
+        fused_re_product <= fused_re;
+        fused_im_product <= fused_im;
+        fused_product <= fused;
+      end
+    end
+
+    assign fused_re_scaled = fused_product ? {{5{fused_re_product[16]}}, fused_re_product, 14'd0} : 36'd0;
+    assign fused_im_scaled = fused_product ? {{5{fused_im_product[16]}}, fused_im_product, 14'd0} : 36'd0;
+  end else begin : g_unfused
+    assign fused_re_scaled = '0;
+    assign fused_im_scaled = '0;
+  end
 
   // combine, round and saturate
   assign total_re = save_re + save_carry_re + fused_re_scaled + rounding;

@@ -15,6 +15,7 @@ module icc_input (
   logic [2:0]  holdoff;
   logic        spaced;
   logic        accept;
+  logic [13:0] sample_word;
 
   // port flops
   always_ff @(posedge clk or negedge rst_n) begin
@@ -56,10 +57,12 @@ module icc_input (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_data <= '0;
+      sample_word <= '0;
     end else if (accept) begin
-      sample_data <= {{2{port_data[13]}}, port_data};
+      sample_word <= port_data;
     end
   end
+
+  assign sample_data = {{2{sample_word[13]}}, sample_word};
 
 endmodule

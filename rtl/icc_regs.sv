@@ -43,7 +43,6 @@ module icc_regs #(
 );
 
   localparam logic [31:0] ID_VALUE = 32'h1CC0_0A00;
-  localparam logic [5:0] NOTCH_EN_MASK = 6'((1 << NOTCH_SECTIONS) - 1);
 
   localparam logic [9:0] WORD_ID = 10'd0;
   localparam logic [9:0] WORD_CTRL = 10'd1;
@@ -99,6 +98,7 @@ module icc_regs #(
 
   logic [23:0]               coef_re_hold;
   logic [23:0]               coef_im_hold;
+  logic [NOTCH_SECTIONS-1:0] notch_enable;
   logic [2:0]                sticky;
   logic [2:0]                sticky_events;
   logic [2:0]                sticky_cleared;
@@ -235,15 +235,17 @@ module icc_regs #(
 
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-      notch_en <= 6'd0;
+      notch_enable <= '0;
       notch_mu <= 4'd4;
       rho <= 16'h7800;
     end else if (write_notch_ctrl) begin
-      notch_en <= req_wdata[5:0] & NOTCH_EN_MASK;
+      notch_enable <= req_wdata[NOTCH_SECTIONS-1:0];
       notch_mu <= req_wdata[11:8];
       rho <= req_wdata[31:16];
     end
   end
+
+  assign notch_en = 6'(notch_enable);
 
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin

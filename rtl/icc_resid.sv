@@ -61,8 +61,8 @@ module icc_resid (
   logic        square_first;
   logic        square_last;
   logic        square_saturated;
-  logic [31:0] square_even;
-  logic [31:0] square_odd;
+  logic [30:0] square_even;
+  logic [30:0] square_odd;
 
   logic        energy_valid;
   logic        energy_first;
@@ -75,6 +75,7 @@ module icc_resid (
   logic        sum_done;
 
   logic [15:0] queue_words [QUEUE_DEPTH];
+  logic [2:0]  queue_pair;
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
   logic [4:0]  queue_count;
@@ -95,7 +96,8 @@ module icc_resid (
   // Squares are summed from the cross products of the low 15 bits, each taken
   // once, which costs about two thirds of a general product. With s the sign,
   // e^2 = low^2 + s 2^30 - s low 2^16, and the last term is added modulo 2^32.
-  function automatic logic [31:0] square(input logic [15:0] value);
+  // Bit 1 of a square is always zero and is left out of the result.
+  function automatic logic [30:0] square(input logic [15:0] value);
     logic [31:0] total;
     logic [31:0] row;
     total = '0;
@@ -117,7 +119,7 @@ module icc_resid (
     row = '0;
     row[16] = value[15];
     total = total + row;
-    return total;
+    return {total[31:2], total[0]};
   endfunction
 
   // port registers
@@ -262,7 +264,7 @@ module icc_resid (
         energy_first <= square_first;
         energy_last <= square_last;
         energy_saturated <= square_saturated;
-        energy_pair <= square_even + square_odd;
+        energy_pair <= {square_even[30:1], 1'b0, square_even[0]} + {square_odd[30:1], 1'b0, square_odd[0]};
       end
     end
   end
@@ -305,6 +307,7 @@ module icc_resid (
   assign write_b = (queue_count != 5'd0);
   assign write_a = ~read_issue & (queue_count > 5'd1);
   assign words_out = {1'b0, write_b} + {1'b0, write_a};
+  assign queue_write = {queue_pair, 1'b0};
   assign queue_read_next = queue_read + 4'd1;
   assign word_addr_next = word_addr + 8'd1;
 
@@ -321,14 +324,14 @@ module icc_resid (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write <= '0;
+      queue_pair <= '0;
       queue_read <= '0;
       queue_count <= '0;
       word_addr <= '0;
     end else begin
       if (e_valid) begin
         assert (queue_count - {3'd0, words_out} <= 5'(QUEUE_DEPTH - 2));
-        queue_write <= queue_write + 4'd2;
+        queue_pair <= queue_pair + 3'd1;
       end
       queue_read <= queue_read + {2'b00, words_out};
       word_addr <= word_addr + {6'd0, words_out};

@@ -8,6 +8,7 @@ module icc_seq (
   input  logic        frame_full,
   input  logic        pass_done,
   input  logic        residual_done,
+  input  logic        update_done,
   output logic        clear,
   output logic [7:0]  clear_addr,
   output logic        ready,
@@ -69,6 +70,11 @@ module icc_seq (
       error_start <= 1'b0;
       forward_start <= 1'b0;
       multiply_start <= 1'b0;
+      // the last active frame's update runs after the next boundary, so
+      // PRED_ACTIVE stays up until it has written its last bin
+      if (update_done & ~frame_en) begin
+        pred_active <= 1'b0;
+      end
       case (state)
         STATE_CLEAR: begin
           clear_addr <= clear_addr + 8'd1;
@@ -84,7 +90,7 @@ module icc_seq (
             frame_mu <= mu;
             residual_active <= frame_en;
             update_mu <= frame_mu;
-            pred_active <= pred_en;
+            pred_active <= pred_en | frame_en;
             bank_half <= ~bank_half;
             if (~pred_en) begin
               delay <= {1'b0, delay_m1} + 5'd1;

@@ -118,9 +118,11 @@ $(HANDOFF)/icc_%.lib: $(call stamp,views) $(HANDOFF)/icc_%.spef
 
 # insertion delay, skew and clock-pin slew of the final trees
 clocks: $(foreach corner,$(CORNERS),$(HANDOFF)/icc_$(corner).spef)
+	@status=0; \
 	for corner in $(CORNERS); do \
-	    ICC_STAGE=6_final ICC_CORNER=$$corner $(OPENROAD) -log $(LOGS)/clocks_$$corner.log scripts/clock_report.tcl || exit 1; \
-	done
+	    ICC_STAGE=6_final ICC_CORNER=$$corner $(OPENROAD) -log $(LOGS)/clocks_$$corner.log scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 # the project's own checks of the final layout and netlist, each run even when another fails
 OWN_CHECKS := own-floorplan own-layout own-feed own-feed-fault own-scan own-reset clocks

@@ -89,7 +89,11 @@ set scan_chains {clk 7 hclk 1}
 set sync_modules {icc_sync icc_reset_sync}
 
 # floorplan
+# The outline was fixed at RTL freeze: 1.6 to 1 at 53% starting utilization of the frozen netlist,
+# on the site and row grid of the core margins below.
+set die_size {2395.20 1496.88}
 set target_utilization 0.53
+set utilization_tolerance 1.0
 set aspect_ratio 1.6
 set keepout_width_share 0.25
 set keepout_height_share 0.4
@@ -97,7 +101,7 @@ set keepout_height_share 0.4
 set core_margin {10.08 11.34}
 set site_width 0.48
 set row_height 3.78
-set west_column 400.0
+set west_column 460.0
 set macro_clearance 20.0
 set bank_gap 120.0
 set corridor 80.0
@@ -118,6 +122,10 @@ set macro_strap_metal5 {width 2.0 pitch 20.0 offset 5.0}
 set supply_volts 1.2
 set feed_pitch 200.0
 set feed_offset 100.0
+
+# clock budgets at every corner, from the specification: skew among the registers of a clock and the latest
+# insertion delay, in ns
+set clock_budgets {clk {skew 0.3 insertion 3.0} hclk {skew 0.5 insertion 3.0}}
 
 # placement
 set place_density 0.62
@@ -153,6 +161,21 @@ proc read_constraints {} {
     }
     unset_case_analysis [get_ports {test_mode scan_en}]
     source $::platform_dir/setRC.tcl
+    calibrate_wire_rc
+}
+
+# The platform's wire capacitance read 17% under the slow-corner extraction of the routed layout, over a sample
+# of 3,516 nets of 2 to 16 pins (scripts/rc_calibration.tcl), so placement and global route scale it by 1.17.
+# Resistance was not compared and stays as the platform gives it.
+set wire_cap_scale 1.17
+proc calibrate_wire_rc {} {
+    set scale $::wire_cap_scale
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance [expr {1.69121E-04 * $scale}]
+    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance [expr {1.82832E-04 * $scale}]
+    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance [expr {1.66454E-04 * $scale}]
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance [expr {8.57431E-05 * $scale}]
 }
 
 # Scan data pins stay open, and so unconstrained, until the chains are stitched after global placement.
@@ -230,6 +253,16 @@ proc check_supplies {} {
     }
     if {$open > 0} {
         error "$open supply pins are unconnected"
+    }
+}
+
+# Spare flops are left free for the tree builder, which stops on a dont_touch flop, but held through repairs,
+# since an upsized spare flop overlaps its neighbours in the packed cluster.
+proc hold_spare_flops {held} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_*_flop [$inst getName]]} {
+            $inst setDoNotTouch $held
+        }
     }
 }
 

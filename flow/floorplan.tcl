@@ -30,22 +30,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline: width = aspect * height, and the core less the keep-out holds cells and macros at the target utilization.
-# With margins mx and my, the core less the keep-out is
-# a (1 - kw kh) H^2 - (2 a my + 2 mx - kw a my - kh mx) H + 3 mx my, solved here for the die height H.
-set placeable_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set a $aspect_ratio
+# The outline is fixed at RTL freeze, so later netlist changes do not move the die.
+lassign $die_size die_width die_height
 lassign $core_margin mx my
+set core_width [expr {$die_width - 2 * $mx}]
+set core_height [expr {$die_height - 2 * $my}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "outline $die_size leaves a core off the site and row grid"
+}
 set kw $keepout_width_share
 set kh $keepout_height_share
-set quadratic [expr {$a * (1.0 - $kw * $kh)}]
-set linear [expr {2 * $a * $my + 2 * $mx - $kw * $a * $my - $kh * $mx}]
-set constant [expr {3.0 * $mx * $my - $placeable_area}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $quadratic * $constant)) / (2.0 * $quadratic)}]
-set core_height [expr {ceil(($die_height - 2 * $my) / $row_height) * $row_height}]
-set core_width [expr {ceil(($a * $die_height - 2 * $mx) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $mx}]
-set die_height [expr {$core_height + 2 * $my}]
 set core_x0 $mx
 set core_y0 $my
 set core_x1 [expr {$mx + $core_width}]

@@ -9,6 +9,7 @@ if {[regexp {(?:WARNING|ERROR)[^\n]*} $log message]} {
     error "constraints: $message"
 }
 source $platform_dir/setRC.tcl
+calibrate_wire_rc
 estimate_parasitics -placement
 
 # worst paths by group, with their start, end and number of cells

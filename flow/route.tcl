@@ -27,6 +27,7 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $buil
 }
 
 # repair on global-route parasitics, then route the changed nets again
+hold_spare_flops 1
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -34,9 +35,11 @@ detailed_placement
 
 # Clock wires that detour around the memories add slew and latency that the tree stage could not see.
 # The buffers go in after a legalization, since inserting them before the placer is set up stops the tool.
+hold_spare_flops 0
 source flow/clock_sinks.tcl
 buffer_far_clock_sinks grt 0.15 -global_routing
 detailed_placement
+hold_spare_flops 1
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer,clone,split"

@@ -84,12 +84,47 @@ foreach inst [$block getInsts] {
     dict lappend flops $source [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Chains of one clock take equal shares of its flops in horizontal bands, each walked as a snake in strips of 20 um.
-set strip [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+# Each chain ends on the flop nearest its scan_out pin, to keep the functional output path short. That flop must
+# be neither a synchronizer nor a flop without reset, whose unknown state would reach scan_out after reset. The
+# ends are taken first, and the rest of a clock's flops are shared in horizontal bands, each walked as a snake in
+# strips of 20 um and closed by the hop to its end flop.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set strip [expr {20 * $dbu}]
 set chains {}
 set index 0
 dict for {clock count} $scan_chains {
-    set members [lsort -integer -index 2 [dict get $flops $clock]]
+    set members [dict get $flops $clock]
+    set tails {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set output [$block findBTerm scan_out\[[expr {$index + $chain}]\]]
+        if {$output eq "NULL"} {
+            error "no scan_out port for chain [expr {$index + $chain}]"
+        }
+        set pin [$output getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set best -1
+        set position 0
+        foreach flop $members {
+            lassign $flop name x y
+            if {![is_synchronizer $name] && [has_reset $name]} {
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$best < 0 || $distance < $nearest} {
+                    set best $position
+                    set nearest $distance
+                }
+            }
+            incr position
+        }
+        if {$best < 0} {
+            error "clock $clock has no flop with a reset that is not a synchronizer for chain [expr {$index + $chain}]"
+        }
+        lappend tails [lindex $members $best 0]
+        set members [lreplace $members $best $best]
+        puts [format "chain %d ends on %s, %.1f um from its scan_out pin" [expr {$index + $chain}] [lindex $tails end] [expr {$nearest / double($dbu)}]]
+    }
+
+    set members [lsort -integer -index 2 $members]
     set total [llength $members]
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
@@ -111,21 +146,18 @@ dict for {clock count} $scan_chains {
                 lappend ordered [lindex $flop 0]
             }
         }
-
-        # A chain must not end on a synchronizer, nor on a flop without reset, whose unknown state would
-        # reach scan_out after reset, so the last flop that is neither moves to the end.
+        # The hop to the end flop is long, and repair may upsize its driver, which a spare flop in its packed
+        # cluster has no room for.
         for {set position [expr {[llength $ordered] - 1}]} {$position >= 0} {incr position -1} {
-            set name [lindex $ordered $position]
-            if {![is_synchronizer $name] && [has_reset $name]} {
+            if {![string match spare_* [lindex $ordered $position]]} {
                 break
             }
         }
-        if {$position < 0} {
-            error "chain $index holds no flop with a reset that is not a synchronizer"
+        if {$position >= 0} {
+            set last [lindex $ordered $position]
+            set ordered [concat [lreplace $ordered $position $position] [list $last]]
         }
-        set tail [lindex $ordered $position]
-        set ordered [concat [lreplace $ordered $position $position] [list $tail]]
-
+        lappend ordered [lindex $tails $chain]
         dict set chains $index [list $clock $ordered]
         incr index
     }

@@ -62,6 +62,10 @@ check outline {
     if {abs($ratio - $aspect_ratio) > 0.02} {
         miss [format "outline %.1f x %.1f um is %.3f to 1" $die_width $die_height $ratio]
     }
+    lassign $die_size fixed_width fixed_height
+    if {abs($die_width - $fixed_width) > 0.001 || abs($die_height - $fixed_height) > 0.001} {
+        miss [format "outline %.2f x %.2f um is not the fixed %.2f x %.2f um" $die_width $die_height $fixed_width $fixed_height]
+    }
 }
 
 check keep-out-size {
@@ -86,8 +90,8 @@ check utilization {
     }
     set start [expr {100.0 * $area / $free_area}]
     puts [format "  starting utilization %.2f%%" $start]
-    if {abs($start - 100.0 * $target_utilization) > 1.0} {
-        miss [format "starting utilization %.2f%% against %.0f%%" $start [expr {100.0 * $target_utilization}]]
+    if {abs($start - 100.0 * $target_utilization) > $utilization_tolerance} {
+        miss [format "starting utilization %.2f%% against %.0f%% +- %.1f" $start [expr {100.0 * $target_utilization}] $utilization_tolerance]
     }
 }
 

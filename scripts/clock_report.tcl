@@ -26,6 +26,7 @@ if {$stage eq "6_final" && [file exists $spef]} {
 set slew_limit 0.15
 set misses 0
 set macro_misses 0
+set budget_misses {}
 set report [open $build_dir/${stage}_clocks_$corner.rpt w]
 foreach clock {clk hclk} {
     set arrivals {}
@@ -40,11 +41,13 @@ foreach clock {clk hclk} {
         if {$early eq "" || $late eq ""} {
             continue
         }
-        lappend arrivals [expr {($early + $late) / 2.0}]
+        set arrival [expr {($early + $late) / 2.0}]
+        lappend arrivals $arrival
         set slew [get_property $pin slew_max]
         set name [get_full_name $pin]
         if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
             incr macro_sinks
+            lappend macro_arrivals($clock) $arrival
             set worst_macro_slew [expr {max($worst_macro_slew, $slew)}]
             if {$slew > $slew_limit} {
                 incr macro_misses
@@ -75,6 +78,23 @@ foreach clock {clk hclk} {
         $clock $corner $sinks $macro_sinks $first $mean $last [expr {$last - $first}] $worst_slew $worst_macro_slew $worst_pin]
     puts $line
     puts $report $line
+    if {[info exists macro_arrivals($clock)]} {
+        set offsets [lsort -real [lmap arrival $macro_arrivals($clock) {expr {$arrival - $mean}}]]
+        set line [format "%-5s %-4s memory clock pins %+.3f to %+.3f ns from the mean" $clock $corner [lindex $offsets 0] [lindex $offsets end]]
+        puts $line
+        puts $report $line
+    }
+    set budget [dict get $clock_budgets $clock]
+    if {$last - $first > [dict get $budget skew]} {
+        lappend budget_misses [format "%s skew %.3f ns over %.3f" $clock [expr {$last - $first}] [dict get $budget skew]]
+    }
+    if {$last > [dict get $budget insertion]} {
+        lappend budget_misses [format "%s insertion %.3f ns over %.3f" $clock $last [dict get $budget insertion]]
+    }
+}
+foreach miss $budget_misses {
+    puts "MISS $miss at $corner"
+    puts $report "MISS $miss"
 }
 close $report
 
@@ -84,4 +104,7 @@ if {$corner eq "typ" && $misses} {
 }
 if {$macro_misses} {
     error "$macro_misses memory clock pins over $slew_limit ns of slew at $corner"
+}
+if {[llength $budget_misses]} {
+    error "clock budget missed at $corner: [join $budget_misses {; }]"
 }

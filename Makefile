@@ -104,6 +104,8 @@ eco: $(BUILD)/6_route.odb
 # layout, parasitics and the timing views for the chip, one corner a session
 CORNERS := slow typ fast
 HANDOFF := $(BUILD)/handoff
+include flow/handoff.mk
+
 gds: $(BUILD)/6_final.gds
 views: $(foreach corner,$(CORNERS),$(HANDOFF)/icc_$(corner).lib)
 
@@ -125,7 +127,7 @@ clocks: $(foreach corner,$(CORNERS),$(HANDOFF)/icc_$(corner).spef)
 	exit $$status
 
 # the project's own checks of the final layout and netlist, each run even when another fails
-OWN_CHECKS := own-floorplan own-layout own-feed own-feed-fault own-scan own-reset clocks
+OWN_CHECKS := own-floorplan own-layout own-feed own-feed-fault own-scan own-reset clocks handoff-check
 
 own-floorplan: $(BUILD)/6_final.odb
 	ICC_CHECK_ODB=$(BUILD)/6_final.odb $(OPENROAD) -log $(LOGS)/check_final.log scripts/check_floorplan.tcl
@@ -145,7 +147,7 @@ own-scan: $(BUILD)/6_final.odb
 own-reset: $(BUILD)/6_final.odb
 	scripts/reset_sim.sh $(BUILD)/6_final.v
 
-own-checks: gds views
+own-checks: gds views handoff
 	@passed=0; failed=0; \
 	for step in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check $$step failed"; fi; \
@@ -154,7 +156,7 @@ own-checks: gds views
 	test $$failed -eq 0
 
 # Sign-off runs after the project's checks, whatever they found, and make fails if either fails.
-signoff: gds views
+signoff: gds views handoff
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run signoff/icc.toml || status=1; \

@@ -52,9 +52,3 @@ foreach delay {max min} check {setup hold} {
     }
 }
 close $report
-
-# corner-free views from the typical session
-if {$corner eq "typ"} {
-    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $handoff/$design_name.v
-    write_sdc -no_timestamp $handoff/$design_name.sdc
-}

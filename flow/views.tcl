@@ -12,14 +12,15 @@ foreach lib [macro_libs $corner] {
 }
 read_spef $handoff/${design_name}_$corner.spef
 
-# The models are timed without the SDC's driving cell, which would be counted into every arc.
+# The models are timed without the SDC's driving cells and output loads, which would be counted into every arc
+# and then again at the chip.
 set handle [open constraints/icc_func.sdc]
 set constraints [read $handle]
 close $handle
 set model_sdc $handoff/${design_name}_model.sdc
 set handle [open $model_sdc w]
 foreach line [split $constraints "\n"] {
-    if {![string match "set_driving_cell *" [string trim $line]]} {
+    if {![string match "set_driving_cell *" [string trim $line]] && ![string match "set_load *" [string trim $line]]} {
         puts $handle $line
     }
 }
@@ -29,7 +30,4 @@ read_sdc $model_sdc
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $handoff/${design_name}_$corner.lib
 
-if {$corner eq "typ"} {
-    write_abstract_lef -bloat_occupied_layers $handoff/$design_name.lef
-}
 puts "timing view of $corner written"

@@ -1,75 +1,241 @@
 Forkbeard-ICC integration notes
 ===============================
 
-These notes are for the chip team that places ``icc`` in the return-channel
-receiver. The port list and the behaviour at the ports are in the interface
-document, and the architecture in the specification.
+``icc`` is delivered as a hard block of 2,381.28 x 1,489.32 um in IHP SG13G2
+for the return-channel receiver. Its signal pins lie on the west, north and
+east edges on Metal2 and Metal3, its supply pins are TopMetal1 straps, and
+TopMetal2 is left to the chip. The southwest corner is a keep-out for the
+ADC's sampling PLL. The port list and the behaviour at the ports are in the
+interface document, and the architecture in the specification.
 
-Hand-off views
---------------
+The views come from the routed database of the first routed pass (runs/, First
+routed pass and sign-off of the three-section design), which is not signed
+off. Each figure below names the run record or the make target that measured
+it. Figures marked (SRAM) rest on the kit's SRAM views, whose Liberty gives
+the memories' timing, pin loads and power. The fast SRAM views are
+characterized at -55 C and the cell views at -40 C.
 
-``make signoff`` writes every view from the committed sources, the layout
-and netlist into ``build/icc/`` and the rest into ``build/icc/handoff/``.
+Outline and keep-out
+--------------------
 
-==================  =================================================
-view                file
-==================  =================================================
-layout              ``6_final.gds``
-abstract            ``handoff/icc.lef``
-timing              ``handoff/icc_slow.lib``, ``icc_typ.lib``, ``icc_fast.lib``
-netlist             ``6_final.v``
-parasitics          ``handoff/icc_slow.spef``, ``icc_typ.spef``, ``icc_fast.spef``
-constraints         ``constraints/icc_func.sdc``, ``constraints/icc_shift.sdc``
-==================  =================================================
+The keep-out is the rectangle from (0, 0) to (595.68, 597.24) um, one tenth of
+the block. It holds no row, cell, pin or metal of the block (own layout and
+floorplan checks, ``make own-checks``). The abstract covers the whole outline
+with obstructions on Metal1 to TopMetal1, the keep-out included, so the chip
+routes no signal over the block or the PLL on those layers. The PLL's
+connections must therefore reach it from the west or south edge. TopMetal2
+carries no obstruction anywhere, since the chip's supply straps cross the
+block there. The abstract's outline is the full rectangle, so a PLL placed in
+the keep-out overlaps the block's outline by design, and the chip's placement
+check must allow that overlap.
 
-Each timing view is written in an OpenROAD session of its own with one corner
-loaded, from the functional SDC without its driving cells, because with
-several corners loaded the fast view takes the slow clock-to-output and hides
-hold misses at the top.
+Pins
+----
+
+Pins are 0.72 by 0.20 um shapes that end on the outline. Positions are pin
+centres along the edge, from the south on the west and east edges and from the
+west on the north edge, with the most significant bit first. Metal3 pins are
+spaced 1.26 um and Metal2 pins 1.44 um. They were read from the abstract and
+compared with the routed database by ``make handoff-check``
+(``handoff_check/pins.rpt``).
+
+==================  =====  ======  ===  ================  ====================
+pins                edge   layer   dir  position (um)     budget (func)
+==================  =====  ======  ===  ================  ====================
+clk                 west   Metal3  in   607.74            clock, 7.142 ns
+rst_n               west   Metal3  in   609.00            asynchronous
+smp_valid           west   Metal3  in   654.36            2.9 ns on clk
+smp_data[13:0]      west   Metal3  in   655.62 to 672.00  2.9 ns on clk
+test_mode, scan_en  west   Metal3  in   719.88, 721.14    2.9 ns on clk
+scan_in[7:0]        west   Metal3  in   722.40 to 731.22  2.9 ns
+scan_out[7:0]       west   Metal3  out  732.48 to 741.30  3.6 ns, 10 fF
+hclk                north  Metal2  in   284.16            clock, 10.0 ns
+hresetn             north  Metal2  in   285.60            4.5 ns on hclk
+hsel                north  Metal2  in   287.04            4.5 ns on hclk
+haddr[11:0]         north  Metal2  in   288.48 to 304.32  4.5 ns on hclk
+htrans[1:0]         north  Metal2  in   305.76 to 307.20  4.5 ns on hclk
+hwrite              north  Metal2  in   308.64            4.5 ns on hclk
+hsize[2:0]          north  Metal2  in   310.08 to 312.96  4.5 ns on hclk
+hwdata[31:0]        north  Metal2  in   314.40 to 359.04  4.5 ns on hclk
+hready              north  Metal2  in   360.48            4.5 ns on hclk
+hreadyout           north  Metal2  out  361.92            5.0 ns, 20 fF
+hrdata[31:0]        north  Metal2  out  363.36 to 408.00  5.0 ns, 20 fF
+hresp               north  Metal2  out  409.44            5.0 ns, 20 fF
+res_valid           east   Metal3  out  403.62            3.6 ns on clk, 40 fF
+res_data[15:0]      east   Metal3  out  404.88 to 423.78  3.6 ns on clk, 40 fF
+==================  =====  ======  ===  ================  ====================
+
+A budget is the input or output delay that the chip may use, counted from the
+clock edge at the block's registers at the clock's mean arrival, with an
+``sg13g2_buf_4`` assumed to drive every input. Scan chains 0 to 6 and the test
+pins are timed on ``clk``, chain 7 on ``hclk``. ``rst_n`` is asserted
+asynchronously, and only its path to the reset synchronizers is bounded, to
+7.0 ns. In the shift mode every port has a budget of 12.0 ns at 40 ns. The
+chip's clock tree must balance the ADC's launching flops and the equalizer's
+and fabric's flops to the block's mean insertion delay (below), or count the
+difference against the budget. At the slow corner ``scan_out[1]`` misses its
+output budget by 0.469 ns (first routed pass, sign-off slack).
+
+Supplies and static IR drop
+---------------------------
+
+The block runs from one 1.2 V supply. Its supply pins are 62 TopMetal1 straps
+for each of VDD and VSS, 2.2 um wide and north-south at a 37.8 um pitch for
+each net, the first VDD strap centred 28.08 um and the first VSS strap 46.98
+um from the west edge. West of 596 um the straps start at 598.88 um, above the
+keep-out.
+
+The chip's TopMetal2 supply straps must run east-west across the block at a
+200 um pitch for each net, the first VDD strap 100 um above the south edge and
+each VSS strap 100 um above a VDD strap (``feed_pitch`` and ``feed_offset`` in
+``flow/config.tcl``), with vias at every crossing of a block strap of the same
+net. The static IR drop was analysed with the block fed only at those
+crossings, 386 for VDD and 404 for VSS (``signoff/icc_feed.toml``). A sparser
+chip grid voids the figures below. The block draws no TopMetal2 shape, so the
+kit's TM2.bR spacing rule at the chip applies to the chip's straps alone.
+
+With the bench workload's activity the block draws 111.95 mW at the typical
+corner (SRAM), and its drop is 1.30 mV (0.108%) on VDD and 1.10 mV (0.09%) on
+VSS (SRAM, first routed pass, sign-off ir and power). The limit of 3% per
+rail, 36 mV, covers the chip's drop down to the crossings and the block's drop
+together, because they add. The chip's grid may therefore drop at most 34.7 mV
+on VDD and 34.9 mV on VSS at the feed points.
 
 Clocks and resets
 -----------------
 
 ``clk`` comes from the ADC's PLL at 140 MHz, eight times the sample rate, and
-``hclk`` from the fabric at 100 MHz, asynchronous to it. The block's own
-clock trees start at the pins, so the chip clock tree must balance to the
-pins' insertion point and account for the block's insertion delay given in
-the timing views. ``rst_n`` may be asserted at any time and is released
-through the block's own synchronizers. ``hresetn`` must be released
-synchronously to ``hclk``, as AHB-Lite provides, because it resets the AHB
-front end directly. Each reset must be held for four cycles of each clock.
+``hclk`` from the fabric at 100 MHz, asynchronous to it. The block's clock
+trees start at the pins, so the chip's tree ends at each pin and must account
+for the block's insertion delay. The timing views carry it as clock tree path
+arcs. ``make clocks`` measured these trees (``6_final_clocks_<corner>.rpt``):
 
-For scan, ``test_mode`` and ``scan_en`` are high, both clocks run at 25 MHz,
-and the eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6
-on ``clk``, chain 7 on ``hclk``. The chain lengths are in
-``build/icc/chains.rpt``.
+=====  ======  =====  =============================  =========  =============
+clock  corner  sinks  insertion min, mean, max (ns)  skew (ns)  pin load (pF)
+=====  ======  =====  =============================  =========  =============
+clk    slow    5,986  3.850, 4.271, 4.780            0.931      0.208
+clk    typ     5,986  2.425, 2.710, 3.041            0.616      0.188
+clk    fast    5,986  1.636, 1.864, 2.118            0.482      0.169
+hclk   slow    84     0.580, 0.587, 0.603            0.023      0.058
+hclk   typ     84     0.367, 0.373, 0.385            0.019      0.054
+hclk   fast    84     0.249, 0.254, 0.264            0.015      0.051
+=====  ======  =====  =============================  =========  =============
 
-Placement at the top
---------------------
+The ``clk`` sinks include 14 memory clock pins, so its figures are (SRAM). The
+pin loads are those of the timing views (``handoff/icc_<corner>.lib``).
 
-The block is a 1.6 to 1 rectangle. Its southwest corner, a quarter of the
-width by four tenths of the height, is empty of the block's cells and metal
-and is reserved for the ADC's sampling PLL. The sample pins, ``clk`` and
-``rst_n`` lie on the west edge directly above it, to keep the ADC interface
-short (2.9 ns input budget), the residual pins on the east edge toward the
-equalizer (3.6 ns output budget), and the AHB pins on the north edge, west
-part (4.5 ns input, 5.0 ns output budget).
+``rst_n`` resets the core domain. It may be asserted at any time and is
+released through the block's own synchronizers. ``hresetn`` resets the AHB
+front end directly and must be released synchronously to ``hclk``, as AHB-Lite
+provides, within the 4.5 ns input budget. Each reset must stay asserted for at
+least four cycles of ``clk`` and four of ``hclk``, in either order and alone
+or together (interface document, Reset lengths).
 
-Signals of the block use Metal1 to Metal5 only. TopMetal1 carries the block's
-supply straps, which are its supply pins, and TopMetal2 is free for the chip.
-The chip's TopMetal2 supply straps must cross the block's TopMetal1 straps
-with vias at every crossing. The static IR drop was analysed with the block
-fed only at those crossings, at the pitch given in the power section of the
-specification. The 3% limit is the block's share, so the chip's own drop
-down to TopMetal2 adds to it.
+Scan and test mode
+------------------
 
-Spare cells and the metal-only revision
----------------------------------------
+In the functional mode ``test_mode`` and ``scan_en`` are low. For scan shift
+both are high and both clocks run at 25 MHz from their pins. ``test_mode``
+bypasses the reset synchronizers, so ``rst_n`` and ``hresetn`` then drive
+every flop's reset directly and the tester must hold them inactive for the
+whole shift. ``scan_en`` opens every clock gate. The eight chains run from
+``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks. The lengths are
+those of the chain stage (``chains.rpt``):
 
-Spare clusters are spread one to every 100 um tile of placeable area, each
-with a scan flop on an ungated ``clk`` leaf and its domain's chain, and a mix
-of NAND, NOR, AND, OR, XNOR, AOI, OAI, MUX and inverter cells with their
-inputs tied. Their instance names start with ``spare_``. Revision B0 uses
-them for the update suppression and its status flag, described in the design
-review (finding C3). No cell is added or moved in B0, and every layer below
-Metal1, contacts included, stays that of A0.
+=======  =====  =====
+chains   clock  flops
+=======  =====  =====
+0 to 5   clk    853 each
+6        clk    854
+7        hclk   84
+=======  =====  =====
+
+The shift simulation of the final netlist passes every chain (``make
+own-checks``, first routed pass). Only the shift mode is timed for test. No
+capture mode was analysed.
+
+Spare cells and revision B0
+---------------------------
+
+A spare cluster stands in each of the 262 tiles of 100 um of placeable area.
+Each holds a scan flop with reset (``sg13g2_sdfrbp_1``) on an ungated ``clk``
+leaf and a ``clk`` chain, one each of ``nand2``, ``nor2``, ``and2``, ``or2``,
+``xnor2``, ``a21oi``, ``o21ai``, ``mux2`` and ``inv`` (drive 1), and a
+tie-high and a tie-low cell that hold every input. The spares cover 41,357
+um2, 3.37% of the cell area (``make own-checks``). Their instance names start
+with ``spare_`` and give the tile.
+
+Revision B0 is built from these spares. An 8-bit comparator tells whether bits
+31 to 24 of ERR_ENERGY exceed CTRL.ELIMIT, and a spare flop captures the
+result at the one-cycle ``update_start`` of a frame's update. Its output
+suppresses ``update_we`` for every bin of that update. A second spare flop
+becomes the sticky, clear-on-read STATUS bit 11, set by the same strobe when
+the update is suppressed. B0 uses at most 30 spare gates, flops included, adds
+and moves no cell, and leaves every layer below Metal1, contacts included, as
+in A0. The outline, pins, keep-out and supply pins stay as they are, so the
+chip takes new views of the layout, netlist, parasitics and timing, and the
+abstract does not change. With ELIMIT at its reset value of 0xFF, B0 behaves
+as A0.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views in ``build/icc/handoff/``. Every view but
+the layout is written by OpenROAD from the final database, each new view and
+each corner in a session of its own.
+
+===========  ===============================  ===========================================
+view         file                             made by
+===========  ===============================  ===========================================
+layout       ``icc.gds``                      ``flow/stream.py`` (KLayout), the final DEF
+                                              with the kit's cell and SRAM layouts
+abstract     ``icc.lef``                      ``scripts/handoff_abstract.tcl``,
+                                              ``write_abstract_lef`` over every occupied
+                                              layer but TopMetal2
+timing       ``icc_<corner>.lib``             ``flow/views.tcl``, ``write_timing_model``
+                                              with one corner and its SPEF a session
+                                              (SRAM)
+netlist      ``icc.v``                        ``scripts/handoff_netlist.tcl``, without
+                                              supply pins and without the fill
+parasitics   ``icc_<corner>.spef``            ``flow/extract.tcl``, OpenRCX with the kit's
+                                              rules, capacitance spread by 12% at slow
+                                              and fast
+constraints  ``icc_func.sdc``,                ``scripts/handoff_sdc.tcl``, the sign-off
+             ``icc_shift.sdc``                constraints of each mode written out again
+===========  ===============================  ===========================================
+
+The constraints of ``constraints/`` call a sign-off helper that finds the
+register at the clock's mean arrival. The written files name that register's
+clock pin as the reference of every port delay, as chosen on the slow
+parasitics, so they read without the helper, with the netlist and parasitics
+of the block. A chip that times the block by its timing views takes the
+clocks, the case values and the reset exceptions from these files and leaves
+out the port delays, because the chip's own paths then stand in their place.
+
+The timing views are modelled with ideal input edges, no derating and no
+uncertainty. Their setup and hold checks are single values, which the slew of
+the chip's input edges does not change, and each output has one
+clock-to-output arc, the late one.
+
+``make handoff-check`` reads every view but the layout once in the tool that
+consumes it. The abstract and the netlist are linked in OpenROAD under a top
+(``tests/cases/handoff/icc_chip.v``) that instantiates ``icc`` with the ports
+of the interface document, and are compared pin by pin with the routed
+database. The constraints are read by OpenSTA with the netlist and the slow
+parasitics. The timing views are read by OpenSTA under the same top, and nine
+inputs and seven outputs (``scripts/handoff_boundary.tcl``) are timed on them
+and on the routed database with its parasitics under the same conditions.
+Every figure must agree within 5 ps, a tenth of the hold uncertainty.
+``tests/faults/liberty_fault.sh`` lengthens one setup check of a copy of the
+slow view by 20 ps and expects the comparison to report it.
+
+Run on the database of the first routed pass (runs/, Hand-off views and their
+read-back), the abstract, netlist and constraints passed. The timing views
+agree on every input to 1 ps but put every clock-to-output arc late, by up to
+52 ps at slow, 34 ps at typical and 22 ps at fast, because they were written
+with the functional constraints' output loads still set. They are pessimistic
+for setup and optimistic for hold at the chip by that amount. Views written
+without those loads agree within 1 ps at every corner
+(``runs/patches/views_model_loads.diff``, not yet in the flow). The GDS is a
+copy of ``6_final.gds``, which the own layout check and sign-off's DRC and LVS
+read.

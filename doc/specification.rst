@@ -417,11 +417,12 @@ icc_ahb        AHB-Lite slave, request half of the handshake              270
 =============  =========================================================  ============
 
 The counts are those of the first full synthesis (runs/, First synthesis).
-The planned size was 32,000 cells. Every product of the datapath costs about
-1,900 cells, because the kit has no full-adder cell, and the engine alone
-holds twelve 18 x 16 products. NOTCH_SECTIONS is therefore set to 3, the
-value nearest the planned size, and the block holds about 75,000 logic cells.
-The design is neither padded nor cut to meet the estimate.
+The planned size is 80,000 logic cells, corrected after the first synthesis
+from the first estimate of about 32,000. The datapath holds about twenty
+real products, and each costs about 1,900 cells, because the kit has no
+full-adder cell. The engine alone holds twelve 18 x 16 products.
+NOTCH_SECTIONS is set to 3, and the frozen netlist holds 79,659 logic cells
+(73,936 gates and 5,723 flops in the flat synthesis).
 
 Every SRAM read is captured in a register beside the macro pins, because the
 slow-corner clock-to-output is 5.3 ns, and nothing else is done in that
@@ -431,10 +432,18 @@ in the next.
 Floorplan
 ---------
 
-The outline is a 1.6 to 1 rectangle sized so that the synthesized
-standard-cell area with scan flops, before buffering, plus the macro area
-fills 53% of the core less the keep-out. The floorplan script computes it
-from the synthesis result. The keep-out for the ADC's sampling PLL covers
+The outline was fixed at RTL freeze at 2,395.20 x 1,496.88 um, 1.6 to 1 and
+3,585,327 um2, on the grid of the sites (0.48 um) and rows (3.78 um) inside
+the core margins. It was sized so that the frozen netlist's standard-cell
+area with scan flops, before buffering, plus the macro area fills 53% of the
+core less the keep-out. The floorplan script takes the outline from the
+flow's settings and no longer derives it from each synthesis, so a later
+netlist change does not move the die. The floorplan check reports the
+starting utilization of the netlist in hand and fails outside 52% to 54%.
+One point of utilization is 31,500 um2 of the free core, about 2,000 cells,
+which covers a late correction of the RTL. A larger change needs a new
+outline, because the placement density and the channel widths were set at
+53%. The keep-out for the ADC's sampling PLL covers
 the southwest corner, 0.25 of the die width by 0.4 of its height, one tenth
 of the area, with no rows, cells or metal of the block. A cell's wells, taps
 and rails reach 0.24 um beyond its outline, so the first row above the
@@ -453,8 +462,10 @@ routing at both ends of the overlap buffer. The gap between the lower
 banks and the strips in front of the bank pins hold no cells. An 80 um gap,
 as first planned, filled with logic and overflowed in global routing at its
 mouths (see the global route record of the three-section placement). The
-west column is 400 um wide, to hold the three notch sections and the input
-path near the sample pins. O sits east of the keep-out at
+west column is 460 um wide, to hold the three notch sections and the input
+path near the sample pins. At 400 um the engine's logic spread into the
+column and the last notch section spilled past the keep-out into the south
+band, with 0.5 to 0.7 ns wires inside its multiplier. O sits east of the keep-out at
 the top of the south band with its pins north, H and C lie at the bottom of
 the south band with the bin unit between them, and R lies near the east
 edge beside the residual output. The west column above the keep-out holds
@@ -474,6 +485,47 @@ Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5
 straps and TopMetal1 straps, with Metal5 macro grids crossing each SRAM's
 Metal4 supply pins, and draws nothing on TopMetal2, which belongs to the
 chip. The block's supply pins are its TopMetal1 straps.
+
+Clock trees
+-----------
+
+Each clock has a skew and an insertion budget at every corner, which the
+project's clock report measures on the routed, extracted layout and fails
+over.
+
+=======  ========  =========  ===========================================
+clock    skew      insertion  reason
+=======  ========  =========  ===========================================
+clk      0.30 ns   3.0 ns     the notch products take about 6.5 ns of the
+                              7.142 ns period at the slow corner, less
+                              0.20 ns of uncertainty
+hclk     0.50 ns   3.0 ns     10 ns period, short paths
+=======  ========  =========  ===========================================
+
+Skew is the spread of the registers' clock arrivals, each taken midway
+between its early and late arrival so that the derates do not count twice.
+The insertion budget bounds the cost of the 5% derates, which act on the
+part of the launch and capture paths that the two do not share. With a
+common trunk of about 1 ns, 3.0 ns of insertion costs at most
+0.1 x (3.0 - 1.0) = 0.2 ns of setup. Port budgets count from the mean clock
+arrival, so the insertion delay does not enter them, but the port registers
+must lie within 0.3 ns of the mean.
+
+The gates of the notch sections, the engine, the bin unit and the register
+groups are placed at the centre of their own registers and hang from the
+root net, so that a gated register sees one tree, not a tap tree followed by
+its gate's tree. The engine's and the south band's sinks get a tap each,
+because one tree crossing the lower bank row had its branches routed up to
+2 mm round the banks. After the tree is built, each branch of the root is
+brought to the mean arrival of all sinks by removing or adding delay
+buffers, and every clock pin over 0.15 ns of slew gets a buffer beside it.
+
+The memory clock pins should arrive at or ahead of the register mean. A
+memory's read path starts at its clock pin, with 5.3 ns of clock-to-output at
+the slow corner, and its inputs need up to 1.07 ns of hold there, so a late
+memory clock costs the read path its setup margin and the inputs their hold
+margin. Only the address and write-data paths, which have about 5 ns of
+slack, gain from a late memory clock.
 
 Power
 -----

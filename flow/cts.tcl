@@ -134,6 +134,8 @@ hold_spare_flops 1
 repair_design
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer,clone,split"
 repair_design
+# hold repair must reach the spare flops' scan data pins, and stops on a net whose loads it may not touch
+hold_spare_flops 0
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.05 -max_buffer_percent 20
 
 detailed_placement
@@ -148,5 +150,4 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-hold_spare_flops 0
 stage_done 4_cts

@@ -44,6 +44,7 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_repa
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer,clone,split"
 repair_design
+hold_spare_flops 0
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement

@@ -191,3 +191,63 @@ Each reset must be asserted for at least four cycles of ``clk`` and four of
 ``hclk``. That covers the two-flop synchronizers of both domains with one
 cycle of margin, so the other domain's half of the handshake is reset too.
 The resets may be asserted together, in either order, at any time.
+
+Revision B0
+-----------
+
+In revision B0 the update of a frame is skipped when the frame's error energy
+is above CTRL.ELIMIT, and STATUS.SKIP records it. The ports, the register map
+and every other outcome are those of A0. With ELIMIT at its reset value of
+0xFF, B0 cannot be told apart from A0 at the ports.
+
+==========  ======  =======  =====  ============================================
+register    field   bits     reset  access
+==========  ======  =======  =====  ============================================
+CTRL        ELIMIT  [31:24]  0xFF   RW, used at the start of each update
+STATUS      SKIP    [11]     0      RC, set when an update is suppressed
+==========  ======  =======  =====  ============================================
+
+Suppressed update
+   The update of frame k is suppressed when ERR_ENERGY[31:24] of frame k,
+   taken as an unsigned number, is greater than ELIMIT at the start of that
+   update. Every bin then keeps its coefficient, so frame k + 1 and later
+   frames are predicted with W as it stood before frame k's update. Equal
+   values do not suppress. The residuals and ERR_ENERGY of every frame are
+   those of the reference model with ``revision='B0'``.
+Start of the update
+   Only active frames have an update. At the nominal rate, frame k's update
+   starts three ``clk`` cycles after the edge that accepts sample
+   128 (k + 1) - D + 46, with D the delay of frame k + 1. When frame k + 1
+   is inactive, it starts three cycles after the edge that accepts sample
+   128 (k + 1) + 26. The comparison and the setting of SKIP are made in that
+   cycle.
+Energy compared
+   ERR_ENERGY holds frame k's own energy from the end of frame k's residual
+   pass until the end of frame k + 1's, and FRAME_COUNT reads k + 1 over the
+   same time. Frame k's update lies entirely inside it, so the energy
+   compared is the one that a read of ERR_ENERGY returns while FRAME_COUNT
+   reads k + 1.
+
+When requests meet
+~~~~~~~~~~~~~~~~~~
+
+ELIMIT written during an update
+   The update keeps the outcome decided at its start, for every bin, and the
+   new value applies from the next update. A CTRL write whose transfer has
+   completed before the start of frame k's update applies to it, and one whose
+   address phase comes after the start does not. For a transfer in flight at
+   the start, either outcome can occur.
+STATUS read in the cycle of the set
+   The read returns SKIP as it was before the set, so zero when a previous
+   read had cleared it, and SKIP stays set. The next read returns one and
+   clears it. No suppression is lost.
+STATUS read during a suppressed update
+   A read after the set returns one and clears SKIP. The rest of the update
+   does not set it again, so one suppressed update sets SKIP exactly once.
+Coefficient access during a suppressed update
+   The update pass still runs and owns C, so an AHB coefficient access waits
+   and completes as it does for an update that writes. The AHB write path is
+   never suppressed.
+Resets
+   ``rst_n`` clears SKIP and returns ELIMIT to 0xFF. ``hresetn`` alone
+   changes neither.

@@ -542,3 +542,104 @@ pitch above a VDD strap. They join the block's TopMetal1 straps at every
 crossing, and these crossings are the only feed points of the static IR drop
 analysis. The drop must stay within 3% of the supply on each net, with the
 activity of the bench's sustained workload.
+
+Revision B0
+-----------
+
+Revision B0 protects the coefficients against engine transients. When a
+frame's error energy is above a programmable limit, the update of that frame
+is skipped, so a burst that the predictor cannot follow leaves W as it was.
+B0 is a metal-only revision of A0. It uses placed spare cells alone, and no
+cell is added or moved.
+
+Frame k's update starts with the one-cycle strobe ``update_start`` of the bin
+unit. In that cycle the bin unit compares ERR_ENERGY[31:24] with CTRL.ELIMIT
+as unsigned 8-bit numbers and captures the result in a flip-flop. When the
+energy field is greater than ELIMIT, the flip-flop masks ``update_we`` at the
+write enable of C, so no bin of that update is written, and STATUS.SKIP is
+set in the same cycle. The update pass itself runs as in A0. ``update_we``
+still marks its write slots, so the pass holds C for its usual cycles, and
+coefficient accesses from AHB wait and complete as they do in A0. The AHB
+write path is never masked. Inactive frames have no update, so they are
+never compared and never set SKIP.
+
+The update starts about 360 cycles after frame k + 1's boundary. When frame
+k + 1 is inactive its load is skipped, and the update starts about 220 cycles
+after sample 128k + 127 has been accepted, whatever D is.
+
+The energy compared is frame k's own. ERR_ENERGY takes frame k's value at the
+end of frame k's residual pass, about 240 cycles after frame k + 1's boundary,
+and holds it until the end of frame k + 1's residual pass, which comes after
+frame k's update has ended (about 620 cycles after the boundary). The value
+is therefore final when the update starts and cannot change while it runs.
+
+ELIMIT is read only in the ``update_start`` cycle. A CTRL write that lands
+during an update leaves that update as it was decided at its start, and the
+new limit applies from the next update on. An update therefore writes every
+bin or none.
+
+ELIMIT resets to 0xFF. No 8-bit value is greater than 0xFF, so at the reset
+value no update is ever suppressed and B0 behaves as A0, a saturated
+ERR_ENERGY of 0xFFFF_FFFF included.
+
+Registers
+~~~~~~~~~
+
+B0 changes two fields. The register map is otherwise that of A0.
+
+===========  ======  =======  =====  ==============================================
+register     field   bits     reset  B0 function
+===========  ======  =======  =====  ==============================================
+CTRL         ELIMIT  [31:24]  0xFF   update suppressed when ERR_ENERGY[31:24] >
+                                     ELIMIT at the start of the update
+STATUS       SKIP    [11]     0      sticky, clear on read, set when an update is
+                                     suppressed
+===========  ======  =======  =====  ==============================================
+
+SKIP follows the rules of the other sticky STATUS bits. It is clocked by the
+ungated clock, a read clears it only when it returned it as one, and a set in
+the same cycle as a clearing read leaves it set. ``rst_n`` clears SKIP and the
+suppression flip-flop.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The change needs 24 spare gates and two spare scan flops, against the budget
+of 30 cells. The comparator runs from bit 0 up, with one XNOR and one
+multiplexer for each higher bit. A plain technology mapping of the same logic
+onto the spare mix takes 38 gates, so the ECO follows the mapping below. The
+suppression flip-flop belongs near the bin unit and the SKIP flip-flop near
+the register file. Both must be spare flops on an ungated ``clk`` leaf,
+because ``update_start`` and the clearing STATUS read last one cycle.
+
+=================  =====  ================================================
+cell               count  use
+=================  =====  ================================================
+sg13g2_xnor2_1     7      comparator, bits 1 to 7
+sg13g2_mux2_1      8      comparator, bits 1 to 7, and the capture enable
+sg13g2_and2_1      2      comparator bit 0, masking of ``update_we``
+sg13g2_inv_1       1      comparator bit 0
+sg13g2_nor2_1      2      write enable of C, STATUS read path
+sg13g2_nand2_1     2      SKIP set, STATUS read path
+sg13g2_o21ai_1     1      SKIP next state
+sg13g2_or2_1       1      STATUS bit 11 into the read data register
+sg13g2_sdfrbp_1    2      suppression and SKIP flip-flops, reset by the
+                          core reset
+=================  =====  ================================================
+
+The cone starts from nets that the A0 netlist already has: ERR_ENERGY[31:24],
+ELIMIT, ``update_start``, ``update_we``, ``clear_q``, the STATUS read strobe
+of the sticky bits, the STATUS select of the read multiplexer, the
+coefficient-read completion and the D input of read data bit 11. The
+netlist of the first routed run merges ``update_we`` with ``clear_q`` in one
+NOR that steers the address multiplexer as well as the write enable, so the
+write enable gets a copy of that NOR fed with the masked ``update_we``, and
+the count includes it. ``eco/b0_spare.v`` gives the
+cone in these cells, and ``eco/b0_spare.tcl`` proves it equal to the RTL's
+statement of the change from reset. The RTL and bench of B0 are the patches
+in ``eco/``, which ``eco/apply.sh`` applies to a copy of the sources.
+
+The reference model takes the revision as a parameter (``revision='B0'``,
+default A0). Because it steps by samples, it places frame k's comparison at
+the sample after which ``update_start`` falls at the nominal rate
+(interface, Revision B0).

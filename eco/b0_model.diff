@@ -1,0 +1,296 @@
+diff -ruN a/model/gen_cases.py b/model/gen_cases.py
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -1,4 +1,5 @@
+ #!/usr/bin/env python3
++import argparse
+ import math
+ import random
+ import sys
+@@ -6,7 +7,7 @@
+ 
+ sys.path.insert(0, str(Path(__file__).resolve().parent))
+ 
+-from icc_model import Canceller, Notch  # noqa: E402
++from icc_model import UPDATE_START_ALONE, UPDATE_START_SAMPLES, Canceller, Notch  # noqa: E402
+ 
+ ROOT = Path(__file__).resolve().parent.parent
+ CASES = ROOT / 'tests' / 'cases'
+@@ -32,6 +33,8 @@
+ 
+ WRITE, CHECK = 0, 1
+ 
++STATUS_SKIP = 1 << 11
++
+ 
+ def ctrl(pred_en, mu, delay, elimit=0xFF):
+     return (elimit << 24) | ((delay - 1) << 8) | (mu << 4) | pred_en
+@@ -143,8 +146,8 @@
+ 
+ 
+ class TracedCanceller(Canceller):
+-    def __init__(self, bins=()):
+-        super().__init__(SECTIONS)
++    def __init__(self, bins=(), revision='A0'):
++        super().__init__(SECTIONS, revision)
+         self.notches = [TracedNotch() for _ in range(SECTIONS)]
+         self.bins = bins
+         self.snapshots = []
+@@ -169,10 +172,11 @@
+ 
+ 
+ class Case:
+-    def __init__(self, name, samples, frames_wanted):
++    def __init__(self, name, samples, frames_wanted, revision='A0'):
+         assert len(samples) == FRAME * frames_wanted
+         assert all(-8192 <= s <= 8191 for s in samples)
+         self.name = name
++        self.revision = revision
+         self.samples = samples
+         self.events = []
+         self.model_events = []
+@@ -200,13 +204,13 @@
+     def resolve(self, index, bin_index, real, imag):
+         """The model event for a write before sample index: it lands after the multiply of the frame
+         in flight, whose update then adds its gradient to the written value."""
+-        probe = TracedCanceller()
++        probe = TracedCanceller(revision=self.revision)
+         probe.run(self.samples[:index], self.model_events)
+         frame = probe.next_frame - 1
+         if frame == 0 or not probe.pending or probe.pending[-1][1] == 0:
+             return (index, 'COEF', (bin_index, real, imag)), frame
+         after = FRAME * frame + FRAME
+-        probe = TracedCanceller()
++        probe = TracedCanceller(revision=self.revision)
+         probe.run(self.samples[:after], self.model_events)
+         before, updated = probe.updates[frame]
+         step = [u - b for u, b in zip(updated[bin_index], before[bin_index])]
+@@ -222,7 +226,7 @@
+             event, frame = self.resolve(index, bin_index, real, imag)
+             self.model_events.append(event)
+             self.written.append((frame, bin_index, (real, imag)))
+-        self.model = TracedCanceller(self.bins)
++        self.model = TracedCanceller(self.bins, self.revision)
+         self.residuals = self.model.run(self.samples, self.model_events)
+         assert len(self.model.energies) == len(self.samples) // FRAME
+         # frame k's residual pass runs at the boundary of frame k + 1
+@@ -445,6 +449,109 @@
+     return case
+ 
+ 
++class StartLateCanceller(Canceller):
++    """ELIMIT taken 40 samples after the update starts, as the later bins of a bin-by-bin comparison see it."""
++
++    def update_start(self, k):
++        return super().update_start(k) + 40
++
++
++class FrameTimeCanceller(Canceller):
++    """ELIMIT taken as it stands at the end of the frame, ignoring writes before the update starts."""
++
++    def limit_at(self, index):
++        return self.regs.elimit
++
++
++def elimit():
++    rng = random.Random(1001)
++    frames = 36
++    count = frames * FRAME
++    data, interference = channel(rng, count)
++    signal = add(data, interference)
++
++    # engine transients: bursts of full-band noise in single frames, then a long one from frame 16
++    noise = random.Random(1002)
++    bursts = {3: 3000, 5: 7000, 7: 5000, 9: 7000, 11: 7000, 12: 7000}
++    for frame, amplitude in bursts.items():
++        for n in range(frame * FRAME + 20, frame * FRAME + 100):
++            signal[n] += noise.choice((-1, 1)) * amplitude
++    transient = 16
++    for n in range(transient * FRAME, count):
++        signal[n] += noise.gauss(0, 3000)
++
++    case = Case('elimit', adc(signal), frames, 'B0')
++    limit, open_limit, transient_limit, delay, mu = 5, 0xFF, 1, 6, 2
++    case.write(0, 'NOTCH_C0', centre(AM_HZ))
++    case.write(0, 'NOTCH_C1', centre(FM_HZ))
++    case.write(0, 'NOTCH_C2', centre(SWEEP_HZ))
++    case.write(0, 'NOTCH_CTRL', notch_ctrl(0b111))
++    case.write(0, 'CTRL', ctrl(0, mu, delay))
++    case.write(192, 'CTRL', ctrl(1, mu, delay, limit))
++
++    # frame 9's update has started when the limit opens, so it stays suppressed
++    during = 10 * FRAME + 56
++    case.write(during, 'CTRL', ctrl(1, mu, delay, open_limit))
++    # written before frame 12's update starts, so that update is compared with it
++    before = 13 * FRAME + 30
++    case.write(before, 'CTRL', ctrl(1, mu, delay, limit))
++    case.write(transient * FRAME + 30, 'CTRL', ctrl(1, mu, delay, transient_limit))
++    # the last frame is inactive, so PRED_ACTIVE must fall after the suppressed update of frame 34,
++    # which starts early because frame 35 has no load
++    stop = 34 * FRAME + 64
++    case.write(stop, 'CTRL', ctrl(0, mu, delay, transient_limit))
++    case.check(35 * FRAME + 110, 'STATUS', STATUS_SKIP, STATUS_SKIP | 0b10)
++    case.run()
++
++    model = case.model
++    top = [energy >> 24 for energy in model.energies]
++    skips = model.suppressed
++
++    # every write stays clear of the update starts, and the one in frame 10 falls inside an update
++    starts = [FRAME * (k + 1) - delay + UPDATE_START_SAMPLES for k in range(frames - 2)]
++    starts.append(35 * FRAME + UPDATE_START_ALONE)
++    for index in (during, before, transient * FRAME + 30, stop):
++        assert min(abs(index - start) for start in starts) >= 4, index
++    assert starts[9] + 4 <= during <= starts[9] + 24
++
++    # the outcomes the run must show
++    assert skips[5] and skips[9] and skips[12], skips
++    assert top[3] and top[3] < limit and skips[3] is False
++    assert top[7] == limit and skips[7] is False, (top[7], limit)
++    assert top[11] > limit and skips[11] is False
++    assert all(skips[k] for k in range(transient, 35)) and skips[35] is None, skips
++
++    # STATUS.SKIP read after each update up to frame 15; from frame 16 to 33 the bench places its own reads
++    for k in range(1, transient):
++        case.check(FRAME * (k + 1) + 100, 'STATUS', STATUS_SKIP if skips[k] else 0, STATUS_SKIP)
++    case.sweep_first = transient
++
++    # W stands still through the long transient, so coefficient reads during the suppressed updates of
++    # frames 19 and 23 wait for the update to end and return the values left by frame 15's update
++    held = model.updates[15][1]
++    assert held == model.updates[34][1] and held != model.updates[14][1]
++    for frame, bin_index in ((20, 40), (24, 128)):
++        real, imag = held[bin_index]
++        assert real or imag
++        index = frame * FRAME + 50
++        assert starts[frame - 1] + 4 <= index <= starts[frame - 1] + 24
++        case.write(index, 'COEF_ADDR', bin_index)
++        case.check(index, 'COEF_RE', signed32(real, 24))
++        case.check(index, 'COEF_IM', signed32(imag, 24))
++
++    # the same events under other rules must change the residuals, or the run tests nothing
++    others = (('A0', Canceller(SECTIONS)),
++              ('ELIMIT taken late in the update', StartLateCanceller(SECTIONS, 'B0')),
++              ('ELIMIT taken at the end of the frame', FrameTimeCanceller(SECTIONS, 'B0')))
++    for name, other in others:
++        changed = sum(a != b for a, b in zip(other.run(case.samples, case.model_events), case.residuals))
++        assert changed > 100, (name, changed)
++        case.notes.append(f'{name} would change {changed} residuals')
++    case.notes.append('suppressed updates of frames ' + ' '.join(str(k) for k, skip in enumerate(skips) if skip))
++    case.interference = None
++    return case
++
++
+ # output
+ 
+ def hex_file(path, width, values):
+@@ -475,12 +582,21 @@
+         extra = case.phases
+         hex_file(folder / 'phases.hex', 40, [(first << 24) | (last << 8) | delay for first, last, delay in extra])
+     saturated = sum(model.saturated)
+-    hex_file(folder / 'counts.hex', 32, [len(case.samples), len(case.samples) - OUTPUT_LAG,
+-                                         case.completed, len(events), len(extra), saturated])
++    counts = [len(case.samples), len(case.samples) - OUTPUT_LAG, case.completed, len(events), len(extra), saturated]
++    if case.revision == 'B0':
++        skips = model.suppressed[:case.completed]
++        hex_file(folder / 'skips.hex', 4, [0 if skip is None else 2 if skip else 1 for skip in skips])
++        counts.append(case.sweep_first)
++    hex_file(folder / 'counts.hex', 32, counts)
+ 
+ 
+ def main():
++    parser = argparse.ArgumentParser()
++    parser.add_argument('--revision', choices=('A0', 'B0'), default='A0')
++    revision = parser.parse_args().revision
+     builders = (workload, resets, coefficients, delays, early_gap, burst, sweep, sticky, white)
++    if revision == 'B0':
++        builders = (elimit,)
+     print('interference over the last eight frames of each case, from a run on the interference alone')
+     print(f'{"case":<11} {"samples":>7} {"frames":>6} {"input":>10} {"residual":>9} {"removed":>8} {"notches":>8}')
+     for build in builders:
+diff -ruN a/model/icc_model.py b/model/icc_model.py
+--- a/model/icc_model.py
++++ b/model/icc_model.py
+@@ -168,10 +168,21 @@
+         self.sections = sections
+ 
+ 
++# Revision B0 compares frame k's ERR_ENERGY with ELIMIT when frame k's update starts. At the nominal
++# rate that is three cycles after sample 128 (k + 1) - D + 46 is accepted, or sample 128 (k + 1) + 26
++# when frame k + 1 is inactive and its load is skipped. A write before an earlier sample counts for the
++# update, one before that sample may meet the update start, and the model leaves it to the next update.
++UPDATE_START_SAMPLES = 46
++UPDATE_START_ALONE = 26
++
++
+ class Canceller:
+     """Sample-level model. Register writes are events applied before a given sample."""
+ 
+-    def __init__(self, sections=4):
++    def __init__(self, sections=4, revision='A0'):
++        if revision not in ('A0', 'B0'):
++            raise ValueError(revision)
++        self.revision = revision
+         self.sections = sections
+         self.regs = Registers(sections)
+         self.notches = [Notch() for _ in range(sections)]
+@@ -181,6 +192,9 @@
+         self.energies = []
+         self.frames = []
+         self.saturated = []
++        self.suppressed = []
++        self.schedule = {}
++        self.position = 0
+         self.delay_active = 1
+         self.next_frame = 1
+         self.pending = [(0, 0, self.regs.mu, 1)]
+@@ -212,7 +226,9 @@
+         schedule = {}
+         for index, name, value in events:
+             schedule.setdefault(index, []).append((name, value))
++        self.schedule = schedule
+         for n, sample in enumerate(samples):
++            self.position = n
+             self.pending_c = {}
+             for name, value in schedule.get(n, []):
+                 self.write(name, value)
+@@ -243,6 +259,22 @@
+         self.pending.append((k, enable, mu, delay))
+         self.next_frame += 1
+ 
++    def limit_at(self, index):
++        """ELIMIT as it stands once the writes before sample index are done."""
++        limit = self.regs.elimit
++        for n in range(self.position + 1, index):
++            for name, value in self.schedule.get(n, []):
++                if name == 'CTRL':
++                    limit = (value >> 24) & 255
++        return limit
++
++    def update_start(self, k):
++        """Sample index before which a write counts for frame k's update."""
++        _, enable, _, delay = self.pending[0]
++        if enable:
++            return 128 * (k + 1) - delay + UPDATE_START_SAMPLES
++        return 128 * (k + 1) + UPDATE_START_ALONE
++
+     def frame(self, k, enable, mu, delay):
+         prediction = [0] * 128
+         if enable:
+@@ -264,9 +296,14 @@
+             errors.append(e)
+             total += e * e
+         self.residuals.extend(errors)
+-        self.energies.append(min(total >> 5, (1 << 32) - 1))
++        energy = min(total >> 5, (1 << 32) - 1)
++        self.energies.append(energy)
+         self.saturated.append(saturated)
+-        if enable:
++        skip = None
++        if enable and self.revision == 'B0':
++            skip = (energy >> 24) > self.limit_at(self.update_start(k))
++        self.suppressed.append(skip)
++        if enable and not skip:
+             e_bins = real_spectrum([0] * 128 + errors)
+             for b in range(129):
+                 gradient = cmul(conj(a[b]), e_bins[b])

@@ -65,7 +65,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=ahb",
-      "+test=coef",
+      "+test=coef +seed=1",
+      "+test=coef +seed=2",
       "+test=delay",
       "+test=early_gap",
       "+test=burst",

@@ -7,6 +7,8 @@ boundaries and corners, clock and power plans, and the design's own hazards.
 Every finding below was shown with a failing case, and the plan and the
 specification were changed as stated. Findings C1 to C3 came from a second
 review of the plan. D1 and D2 were found while the specification was written.
+S1 to S4 came from a review of the frame schedule after the residual and
+update of each frame had moved to the next boundary.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +134,54 @@ review of the plan. D1 and D2 were found while the specification was written.
      - D changes only while the predictor is inactive, and inactive frames
        skip the prediction and update passes.
      - figure frame_cycles of ``workload``, bench run ``delay``
+   * - S1
+     - medium
+     - The host clears PRED_EN in frame k and reloads W as soon as
+       PRED_ACTIVE reads zero. PRED_ACTIVE fell at boundary k + 1, while
+       frame k's update still ran for about 600 cycles after it, so the
+       reloaded bins got frame k's gradient added.
+     - PRED_ACTIVE stays one until the last active frame's update has written
+       its last bin, so W changes only by host writes while it reads zero.
+     - bench runs ``coef`` (W reloaded at the first STATUS read with
+       PRED_ACTIVE zero, under traffic, the read timed against the end of the
+       update, residuals against the model)
+   * - S2
+     - medium
+     - Under a steady stream a coefficient write had three outcomes, by where
+       it landed: before the update it became the written value plus frame
+       j - 1's step, between the update and the multiply pass the written
+       value, after the multiply pass the old W was used for frame j. The
+       model took the last, and the bench forced it by pausing the input
+       2,600 cycles before each write.
+     - A coefficient access that reaches the core between the start of an
+       active frame's multiply pass and the end of that frame's update waits
+       until the update ends. Every write then lands between an update and
+       the next multiply pass, and the model applies it as an event between
+       two frames. The interface states the longest wait.
+     - bench runs ``coef`` (two seeds: writes at random cycles of the
+       multiply pass, the inverse transform, the update and the gap after it,
+       residuals against the model, no write done inside the span, no wait
+       above the stated longest)
+   * - S3
+     - low
+     - The schedule table counted 42 cycles for each radix-4 stage and
+       totalled 1,011 cycles, but the engine runs a transform's three stages
+       back to back and was measured at 970. FRAME_CYCLES ended at the split
+       of the error spectrum, which is no longer the engine's last pass.
+     - Table rebuilt from the engine's passes and hand-overs, with 54 cycles
+       of margin. FRAME_CYCLES counts from a boundary to the end of the
+       inverse transform of the frame loaded at it.
+     - bench run ``workload`` (FRAME_CYCLES must read 970, the table's figure)
+   * - S4
+     - medium
+     - Residual e(n) leaves when sample n + 160 is accepted. A 1,000-cycle
+       pause after x(128k + 127) held e(128k + 127) for 2,285 cycles, past
+       the 2,112-cycle limit, and a stopped input kept the last 160 residuals.
+     - The output is specified as a fixed delay of 160 samples. The limit
+       holds on the continuous stream at the nominal rate, and a gap delays
+       the held residuals by its length. A release by elapsed time was not
+       taken, because it cannot help the frame being filled and needs the
+       acceptance time of every outstanding sample.
+     - bench run ``early_gap`` (a 1,000-cycle gap after x(767): residuals 608
+       to 767 leave exactly 1,000 cycles late, values against the model),
+       latency figure of ``workload``

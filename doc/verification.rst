@@ -8,47 +8,131 @@ every residual and every frame's ERR_ENERGY with the reference model
 ``model/gen_cases.py`` generates from the model. signoff builds it with
 Verilator and runs it once for each entry of design.json's ``bench.plusargs``.
 
+The model applies a register write before a given sample, and a coefficient
+write as an event between two frames, after the update of frame j - 1 and
+before the multiply pass of frame j. That is where the block places every
+coefficient write, so the model needs no cycle timing. Where a run places an
+access at a chosen cycle, it counts from the frame boundary, which the
+sequencer takes 14 cycles after the cycle in which ``smp_valid`` presents the
+boundary's sample, and uses the cycles of the frame schedule in the
+specification.
+
+Runs
+----
+
+================  ==============================================================
+run               what it checks
+================  ==============================================================
+workload          32 frames at the nominal rate, notches and predictor on, every
+                  residual and energy against the model, the figures
+                  ``latency_cycles`` (limit 2,112, must equal the schedule's
+                  1,285) and ``frame_cycles`` (limit 1,024, FRAME_CYCLES must
+                  read the schedule's 970)
+resets            hresetn, rst_n and both swept over every hclk and clk cycle of
+(seeds 1, 2)      a register write's transfer (written whole or not at all),
+                  each reset alone and both at random traffic points at the
+                  minimum length, a sample and a transfer in the first cycle
+                  after each reset, then a full pass against the model
+ahb               reset values, field masks, unmapped addresses, every wrong
+                  hsize, IDLE and BUSY, hready low, transfers during and right
+                  after each reset, the first read after hresetn held to the
+                  handshake's synchronizer stages
+coef              coefficient write and samples in the first cycles after rst_n,
+(seeds 1, 2)      described below
+delay             D written while running (no effect until the predictor is
+                  disabled and enabled) and while disabled, latency 1,285 for
+                  D = 1 and 16, PRED_ACTIVE read after the last update
+early_gap         early offers (dropped, EARLY set) and gaps up to 3,000 cycles,
+                  residuals against the model, and the held residuals across a
+                  1,000-cycle gap (below)
+burst             full-scale residual burst: ERR_ENERGY saturates, SAT set and
+                  cleared by a read
+sweep             notch tracking through a 5.8 to 7.2 MHz sweep, NOTCH_C0 read
+                  back
+sticky            DROP and EARLY events placed at 17 positions around a clearing
+                  STATUS read, and SAT at 26 (below), none lost
+white             white wanted signal with D = 1, MU = 0: the residual energy
+                  must not fall (design review, finding C1)
+================  ==============================================================
+
+Every run fails if any transfer waits more than 938 ``hclk`` cycles, the
+longest coefficient wait of the interface document.
+
+Coefficient accesses under traffic
+   The ``coef`` case runs 36 frames at the nominal rate with D = 6. Its reads
+   race the passes from frame 2, the first active one, until sample 1,280.
+   The first read falls before that frame's multiply pass (cycle 345) and
+   must be served at once. The second starts 24 to 48 cycles after the pass
+   and must wait until the next frame's update ends, close to the longest
+   wait. Every value read must be a state of the model. Frames 12 to 27
+   each get one write at a random cycle of the previous frame's schedule,
+   four in each of these strata: the multiply pass, the inverse transform up
+   to the next update, the update, and the cycles between the update and the
+   next multiply pass. The residuals must follow the model, which places each
+   write before the multiply pass of its frame. A write in the first three
+   strata must not finish before the update ends (cycle 623) and one in the
+   last must be served at once, every write must finish before the next
+   multiply pass (cycle 713), and none may wait more than 676 ``hclk``
+   cycles, the longest wait on a stream of active frames. The generator
+   checks that each of these writes changes between 105 and 2,546 residuals
+   if it lands an update early or a multiply pass late, so a misplaced write
+   cannot pass.
+Reload of W
+   In frame 27 of the same case PRED_EN is cleared. The testbench then reads
+   STATUS back to back, and at the first read with PRED_ACTIVE zero writes
+   seven coefficient words at once. PRED_ACTIVE must read one until the last
+   update ends (cycle 470 + 8(D - 1) after the following boundary) and zero
+   after it. The words are read back unchanged in the next frame, and the
+   frames after PRED_EN is set again must follow the model. Landed in the last
+   update, the reload would change 640 residuals.
+Held residuals across a gap
+   In ``early_gap`` the input stops for 1,000 cycles after x(767), the last
+   sample of frame 5, with no other pause or register access within 160
+   samples of it. Residuals 608 to 767 must leave exactly 1,000 cycles later
+   than at the nominal rate (2,285 cycles after their samples), the next ones
+   1,285 cycles after theirs again, and every value must equal the model's.
+SAT against a clearing read
+   From frame 6 the ``sticky`` case holds the input at a level of 6,336 with a
+   spike at position 96 of each frame, W(0) = -4 and the notches off, so that
+   exactly one residual a frame saturates and SAT is set at the same cycle of
+   every residual pass. Three frames find that cycle with back-to-back STATUS
+   reads, and the next 26 place a clearing read on each cycle from 13 before
+   it to 12 after it. No event may be lost, and the sweep must include reads
+   that see the event and reads that miss it. A version of the RTL in which
+   the clear wins over a set in the same cycle fails this sweep.
+
+Results
+-------
+
+The twelve runs simulate for 2.5 s together. signoff's bench item took 28 s,
+most of it the Verilator build. On the RTL of commit 0c536a1 signoff gave,
+for ``--only design,bench,coverage,mutants``:
+
 ==========  ==================================================================
-run         what it checks
+check       result
 ==========  ==================================================================
-workload    32 frames at the nominal rate, notches and predictor on, every
-            residual and energy against the model, the figures
-            ``latency_cycles`` (limit 2,112) and ``frame_cycles`` (limit 1,024)
-resets      hresetn, rst_n and both swept over every hclk and clk cycle of a
-            register write's transfer (written whole or not at all), each
-            reset alone and both at random traffic points at the minimum
-            length, a sample and a transfer in the first cycle after each
-            reset, then a full pass against the model (two seeds)
-ahb         reset values, field masks, unmapped addresses, every wrong hsize,
-            IDLE and BUSY, hready low, transfers during and right after each
-            reset, the first read after hresetn held to the handshake's
-            synchronizer stages
-coef        coefficient write and samples in the first cycles after rst_n,
-            coefficient reads racing the passes, writes read back
-delay       D written while running (no effect until the predictor is
-            disabled and enabled) and while disabled, latency for D = 1 and 16
-early_gap   early offers (dropped, EARLY set) and gaps up to 3,000 cycles,
-            residuals unchanged against the model
-burst       full-scale residual burst: ERR_ENERGY saturates, SAT set and
-            cleared by a read
-sweep       notch tracking through a 5.8 to 7.2 MHz sweep, NOTCH_C0 read back
-sticky      DROP and EARLY events placed at 17 positions around a clearing
-            STATUS read, none lost
-white       white wanted signal with D = 1, MU = 0: the residual energy must
-            not fall (design review, finding C1)
+design      14 of 14 items passed
+bench       16 of 16 items passed, ``latency_cycles`` 1,285, ``frame_cycles``
+            970
+coverage    99.7% of lines (1,489 of 1,494), 98.9% of branches (618 of 625)
+mutants     27 of 30 over all modules (90%), 17 of 20 in control logic (85%)
 ==========  ==================================================================
 
-The eleven runs take about 16 s of signoff's time, build included. On commit
-94ff5b3's RTL the bench passed 15 of 15 items, coverage reached 99.7% of lines
-and 98.8% of branches, and 26 of 30 mutants over all modules and 17 of 20 in
-control logic were caught.
+The mutant that never sets the coefficient hold from the multiply pass is
+caught by ``coef``, and the multiply pass started one cycle early by the
+FRAME_CYCLES check of ``workload``. On the RTL before findings S1 and S2
+were fixed (commit bf3bbc7), ``coef`` fails: the read in the first multiply
+pass and the writes in the multiply pass and inverse transform finish inside
+the span, the residuals depart from the model from frame 12 on, and
+PRED_ACTIVE reads zero one cycle after the boundary, 510 cycles before the
+last update ends.
 
 Surviving mutants
 -----------------
 
-Each survivor was traced cycle by cycle at every port, over all runs and over
-a core reset swept across 2,100 half-cycle steps of an active frame, and none
-changed a port value.
+No port shows the six survivors. signoff's design check rejects a testbench
+that reaches inside the design, so none is answered by an internal
+assertion either.
 
 ==========================================  ==================================
 mutant                                      why no port shows it
@@ -63,24 +147,25 @@ merge_result_2 never reset                  a pipeline stage reloaded in every
 engine clock gate always open               the gated registers are pipelines
                                             whose valid bits run on the free
                                             clock; it costs only power
-ref_start, issued_ref, held_des never       the flop keeps clocking during
-reset                                       reset and clears at the first edge
-                                            from registers held in reset,
-                                            while its users are still in reset
-pass_done inverted in multiply_start        the multiply pass starts one cycle
-                                            earlier; values and order are
-                                            unchanged and FRAME_CYCLES reads
-                                            one less, which the specification
-                                            bounds but does not fix
+issued_ref never reset                      loaded from registers held in
+                                            reset at every clock edge, so it
+                                            clears at the first edge of the
+                                            reset, which runs for at least
+                                            four cycles
+held_des never reset                        read only while the held queue
+                                            has entries, and written by the
+                                            push that creates the first one
+pair_count also cleared while the engine    every pass start clears it, and
+is idle                                     no pass reads it before that
 ==========================================  ==================================
 
 Not covered by the bench
 ------------------------
 
-- Coefficient writes racing an update pass (writes are made only with the
-  stream paused, reads do race the passes).
-- SAT against a clearing STATUS read in the same cycle (EARLY and DROP are
-  swept, SAT cannot be placed at a chosen cycle from the ports).
+- The longest coefficient wait itself. The read in the first active frame
+  reaches the core some 50 to 75 cycles after its multiply pass starts, not
+  in its first cycle, so the two seeds wait 899 and 901 ``hclk`` cycles
+  against the stated 938.
 - The B0 revision, which is not built yet.
 
 The project's own netlist simulations are ``scripts/reset_sim.sh`` (four-state

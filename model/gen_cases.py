@@ -19,9 +19,13 @@ OUTPUT_LAG = 160
 # every case enables sections 0 to 2 only, so its results hold for 3 to 6 sections
 SECTIONS = 3
 
-# Cycles of paused input before a coefficient write. The engine then finishes the prediction of
-# frame j, whose boundary has passed, while its residual and update wait for the boundary of
-# frame j + 1, so the write lands between frame j's multiply and its update.
+# Cycles from a frame boundary until the update of the frame before it has written its last bin
+# (specification, Frame schedule). A coefficient write made with the stream paused must come
+# later than this after an active frame, because a write inside an active frame's span waits for
+# the update, which needs the next boundary.
+UPDATE_END = 623
+
+# cycles of paused input before such a write
 DRAIN_CYCLES = 2600
 
 ADDRESS = {
@@ -30,7 +34,14 @@ ADDRESS = {
     'FRAME_CYCLES': 0x024, 'NOTCH_C0': 0x040, 'NOTCH_C1': 0x044, 'NOTCH_C2': 0x048,
 }
 
-WRITE, CHECK = 0, 1
+# Event kinds. Writes and checks come before a sample. A placed coefficient write for frame j is
+# made at a random cycle of one stratum of frame j - 1's schedule, a reload as soon as PRED_ACTIVE
+# reads zero, racing reads until a given sample, and a saturation read in each frame with one
+# saturated residual.
+WRITE, CHECK, STREAM_COEF, RELOAD, RACING, SAT_FRAME = 0, 1, 2, 3, 4, 5
+
+# strata of a stream coefficient write, from the boundary of frame j - 1
+STRATA = ('multiply pass', 'inverse transform to the next update', 'update', 'after the update')
 
 
 def ctrl(pred_en, mu, delay, elimit=0xFF):
@@ -145,10 +156,10 @@ class TracedNotch(Notch):
 class TracedCanceller(Canceller):
     def __init__(self, bins=()):
         super().__init__(SECTIONS)
+        self.late_writes = {}
         self.notches = [TracedNotch() for _ in range(SECTIONS)]
         self.bins = bins
         self.snapshots = []
-        self.updates = []
         self.snap()
 
     def snap(self):
@@ -161,11 +172,16 @@ class TracedCanceller(Canceller):
             self.snap()
 
     def frame(self, *args):
-        before = list(self.coef)
         errors = super().frame(*args)
-        self.updates.append((before, list(self.coef)))
         self.snap()
         return errors
+
+    # a write that lands after frame k's multiply pass and before its update, which a misplaced
+    # write would do
+    def update(self, k, a, errors, mu):
+        for name, value in self.late_writes.pop(k, []):
+            self.write(name, value)
+        super().update(k, a, errors, mu)
 
 
 class Case:
@@ -179,6 +195,11 @@ class Case:
         self.bins = ()
         self.notes = []
         self.coefficient_writes = []
+        self.stream_writes = []
+        self.reloads = []
+        self.reload_frames = []
+        self.frame_events = []
+        self.racing = []
 
     def write(self, index, name, value, settle=0):
         self.events.append((index, settle, WRITE, ADDRESS[name], word(value, 32), 0xFFFFFFFF))
@@ -189,45 +210,89 @@ class Case:
         self.events.append((index, 0, CHECK, ADDRESS[name], word(value, 32) & mask, mask))
 
     def coefficient(self, index, bin_index, real, imag, settle=DRAIN_CYCLES):
+        """Write with the stream stopped before sample index, then read back."""
         assert index == 0 or 8 <= index % FRAME <= 100, 'a coefficient write must stay clear of frame boundaries'
         self.write(index, 'COEF_ADDR', bin_index, settle if index else 0)
         self.write(index, 'COEF_RE', word(real, 24))
         self.write(index, 'COEF_IM', word(imag, 24))
         self.check(index, 'COEF_RE', signed32(real, 24))
         self.check(index, 'COEF_IM', signed32(imag, 24))
-        self.coefficient_writes.append((index, bin_index, real, imag))
+        self.coefficient_writes.append((index, settle if index else 0, bin_index, real, imag))
+        self.model_events.append((index, 'COEF', (bin_index, real, imag)))
 
-    def resolve(self, index, bin_index, real, imag):
-        """The model event for a write before sample index: it lands after the multiply of the frame
-        in flight, whose update then adds its gradient to the written value."""
-        probe = TracedCanceller()
-        probe.run(self.samples[:index], self.model_events)
-        frame = probe.next_frame - 1
-        if frame == 0 or not probe.pending or probe.pending[-1][1] == 0:
-            return (index, 'COEF', (bin_index, real, imag)), frame
-        after = FRAME * frame + FRAME
-        probe = TracedCanceller()
-        probe.run(self.samples[:after], self.model_events)
-        before, updated = probe.updates[frame]
-        step = [u - b for u, b in zip(updated[bin_index], before[bin_index])]
-        assert all(abs(v) < (1 << 23) - 1 for v in updated[bin_index]), 'saturated update hides the step'
-        return (after, 'COEF', (bin_index, real + step[0], imag + step[1])), frame
+    def stream_coefficient(self, frame, bin_index, real, imag, stratum):
+        """Write issued by the testbench at a random cycle of a stratum of frame - 1's schedule, with
+        the stream running. It must land between frame - 1's update and frame's multiply pass."""
+        self.stream_writes.append((frame, bin_index, real, imag, stratum))
+        self.frame_events.append((frame, 'COEF', (bin_index, real, imag)))
+
+    def reload(self, index, words):
+        """After sample index the testbench waits for PRED_ACTIVE to read zero and writes words at
+        once. They must land after the last active frame's update."""
+        self.reloads.append((index, words))
+
+    def racing_reads(self, frame, last):
+        """Coefficient reads from a random cycle after frame's boundary until sample last."""
+        self.racing.append((frame, last))
+
+    def boundary(self, frame):
+        k, _, _, delay = self.model.frames[frame]
+        assert k == frame
+        return FRAME * frame - delay
+
+    def active(self, frame):
+        return frame < len(self.model.frames) and self.model.frames[frame][1] == 1
 
     def run(self):
         for index, _, _, address, _, _ in self.events:
             if index and address in (ADDRESS['CTRL'],):
                 assert 8 <= index % FRAME <= 100, 'a CTRL write must stay clear of frame boundaries'
-        self.written = []
-        for index, bin_index, real, imag in self.coefficient_writes:
-            event, frame = self.resolve(index, bin_index, real, imag)
-            self.model_events.append(event)
-            self.written.append((frame, bin_index, (real, imag)))
+        # the frame schedule comes from a first run, which coefficient writes cannot change
+        self.model = TracedCanceller()
+        self.model.run(self.samples, self.model_events)
+        last_frame = len(self.model.frames) - 1
+
+        # a write with the stream stopped must not fall in an active frame's span
+        for index, settle, *_ in self.coefficient_writes:
+            if index == 0:
+                continue
+            frame = max(k for k in range(1, last_frame + 1) if self.boundary(k) <= index - 1)
+            assert not self.active(frame), f'write before sample {index} waits for the update of frame {frame}'
+            if self.active(frame - 1):
+                assert 8 * (index - 1 - self.boundary(frame)) + settle > UPDATE_END + 100, index
+
+        for frame, last in self.racing:
+            self.events.append((self.boundary(frame), last, RACING, 0, 0, 0))
+
+        for frame, bin_index, real, imag, stratum in self.stream_writes:
+            assert self.active(frame - 1) and frame <= last_frame
+            self.events.append((self.boundary(frame - 1), stratum, STREAM_COEF, bin_index, word(real, 24),
+                                word(imag, 24)))
+
+        # a reload lands before the first inactive frame after its sample
+        for index, words in self.reloads:
+            frame = min(k for k in range(1, last_frame + 1) if self.boundary(k) >= index)
+            assert self.active(frame - 1) and not self.active(frame)
+            anchor = self.boundary(frame)
+            for bin_index, real, imag in words:
+                self.events.append((index, anchor, RELOAD, bin_index, word(real, 24), word(imag, 24)))
+                self.frame_events.append((frame, 'COEF', (bin_index, real, imag)))
+            self.reload_frames.append(frame)
+
         self.model = TracedCanceller(self.bins)
-        self.residuals = self.model.run(self.samples, self.model_events)
+        self.residuals = self.model.run(self.samples, self.model_events, self.frame_events)
         assert len(self.model.energies) == len(self.samples) // FRAME
         # frame k's residual pass runs at the boundary of frame k + 1
         self.completed = self.model.next_frame - 1
         return self
+
+    def misplaced(self, late_writes, frame_events):
+        """Residuals that change when the given writes land in an update span instead."""
+        probe = TracedCanceller()
+        for frame, name, value in late_writes:
+            probe.late_writes.setdefault(frame, []).append((name, value))
+        residuals = probe.run(self.samples, self.model_events, frame_events)
+        return sum(a != b for a, b in zip(residuals, self.residuals))
 
 
 def rms(values):
@@ -237,7 +302,7 @@ def rms(values):
 def removal(case, interference):
     """Interference power at the input and in the residual, from a run of the same case on the interference alone."""
     alone = TracedCanceller()
-    residual = alone.run(adc(interference), case.model_events)
+    residual = alone.run(adc(interference), case.model_events, case.frame_events)
     tail = slice(len(residual) - 8 * FRAME, len(residual))
     before, after = rms(adc(interference)[tail]), rms(residual[tail])
     notches = rms(alone.x[tail])
@@ -287,18 +352,67 @@ def resets():
 
 def coefficients():
     rng = random.Random(303)
-    count = 14 * FRAME
-    data, interference = tone_channel(rng, count)
-    case = Case('coef', adc(add(data, interference)), 14)
+    frames = 36
+    data, interference = tone_channel(rng, frames * FRAME)
+    case = Case('coef', adc(add(data, interference)), frames)
     case.bins = (0, 39, 40, 47, 67, 91, 128)
+
     # written in the first cycles after the core reset, before the first sample
     case.coefficient(0, 47, 0x012345, -0x054321)
     case.write(0, 'CTRL', ctrl(0, 1, 6))
     case.write(192, 'CTRL', ctrl(1, 1, 6))
-    case.coefficient(5 * FRAME + 40, 91, -0x0ABCDE, 0x13579B)
-    case.coefficient(9 * FRAME + 64, 28, 0x7FFFFF, -0x800000)
-    case.coefficient(9 * FRAME + 64, 28, 0x000000, 0x000000, settle=0)
-    case.run()
+    case.racing_reads(2, 10 * FRAME)
+
+    # one write a frame, cycling through the strata of the schedule
+    strong = (39, 40, 47, 67)
+    writes = []
+    for i, frame in enumerate(range(12, 28)):
+        real = rng.choice((-1, 1)) * rng.randrange(1 << 17, 1 << 20)
+        imag = rng.choice((-1, 1)) * rng.randrange(1 << 17, 1 << 20)
+        writes.append([frame, (i + i // 4) % len(strong), real, imag, i % len(STRATA)])
+
+    # frame 27 is the last active one, and W is reloaded as soon as PRED_ACTIVE reads zero
+    case.write(27 * FRAME + 40, 'CTRL', ctrl(0, 1, 6))
+    reload = [(0, 0x040000, 0), (39, -0x0C0000, 0x0A0000), (40, 0x0B0000, -0x030000), (47, 0, 0),
+              (67, -0x020000, -0x050000), (28, 0x7FFFFF, -0x800000), (28, 0x001234, -0x004321)]
+    case.reload(27 * FRAME + 100, reload)
+    for bin_index, real, imag in reload[:5] + reload[6:]:
+        case.write(29 * FRAME + 40, 'COEF_ADDR', bin_index)
+        case.check(29 * FRAME + 40, 'COEF_RE', signed32(real, 24))
+        case.check(29 * FRAME + 40, 'COEF_IM', signed32(imag, 24))
+    case.write(30 * FRAME + 40, 'CTRL', ctrl(1, 1, 6))
+
+    # Every write must show at the ports if it lands an update early or a multiply pass late, or
+    # the run tests nothing. A write whose bin hides either moves to the next strong bin.
+    while True:
+        case.stream_writes = []
+        case.frame_events = []
+        case.reload_frames = []
+        case.events = [e for e in case.events if e[2] in (WRITE, CHECK)]
+        for frame, choice, real, imag, stratum in writes:
+            case.stream_coefficient(frame, strong[choice % len(strong)], real, imag, stratum)
+        case.run()
+        notes = []
+        for write in writes:
+            frame, choice, real, imag, _ = write
+            value = (strong[choice % len(strong)], real, imag)
+            others = [e for e in case.frame_events if e != (frame, 'COEF', value)]
+            early = case.misplaced([(frame - 1, 'COEF', value)], others)
+            late = case.misplaced([(frame, 'COEF', value)], others)
+            if early == 0 or late == 0:
+                assert choice < 2 * len(strong), f'no bin shows the write for frame {frame}'
+                write[1] += 1
+                break
+            notes.append(f'bin {value[0]} for frame {frame}: {early} residuals change if it lands an update '
+                         f'early, {late} a multiply pass late')
+        else:
+            break
+    case.notes += notes
+    frame = case.reload_frames[0]
+    others = [e for e in case.frame_events if e[0] != frame]
+    early = case.misplaced([(frame - 1, name, value) for f, name, value in case.frame_events if f == frame], others)
+    assert early > 0, early
+    case.notes.append(f'the reload landed in the last update changes {early} residuals')
     case.interference = interference
     return case
 
@@ -319,9 +433,10 @@ def delays():
     case.write(18 * FRAME + 64, 'CTRL', ctrl(1, 1, 1))
     case.run()
     boundaries = frame_boundaries(case)
-    # a few checks only, so that each delay keeps long runs at the nominal rate
+    # A few checks only, so that each delay keeps long runs at the nominal rate. They come late in the
+    # frame, after the update that follows the last active boundary.
     for k in (3, 9, 13, 17, 20):
-        index = k * FRAME + 40
+        index = k * FRAME + 80
         enable = [on for at, on, _ in boundaries if at < index][-1]
         case.check(index, 'STATUS', 0b01 | (enable << 1), 0b11)
     assert sorted({d for _, on, d in boundaries if on}) == [1, 16]
@@ -419,12 +534,41 @@ def sweep():
 
 def sticky():
     rng = random.Random(808)
-    count = 6 * FRAME
-    data, interference = channel(rng, count)
-    case = Case('sticky', adc(add(data, interference)), 6)
-    standard_setup(case)
+    frames = 36
+    data, interference = channel(rng, frames * FRAME)
+    samples = adc(add(data, interference))
+
+    # From sample 480 the input is a level of 6336 with a spike of 8191 at position 96 of every
+    # frame. With W(0) = -4 and the notches off, e(n) = x(n) + 4 mean(block) saturates at the
+    # spike and nowhere else, so SAT is set once a frame, at one place in the residual pass.
+    level, spike = 6336, 96
+    for n in range(480, len(samples)):
+        samples[n] = level + rng.randint(-40, 40)
+        if n % FRAME == spike:
+            samples[n] = 8191
+
+    case = Case('sticky', samples, frames)
+    case.write(0, 'NOTCH_C0', centre(AM_HZ))
+    case.write(0, 'NOTCH_C1', centre(FM_HZ))
+    case.write(0, 'NOTCH_C2', centre(SWEEP_HZ))
+    case.write(0, 'NOTCH_CTRL', notch_ctrl(0b111))
+    case.write(0, 'CTRL', ctrl(0, 15, 6))
+    case.write(3 * FRAME + 16, 'NOTCH_CTRL', notch_ctrl(0))
+    case.coefficient(3 * FRAME + 20, 0, -(1 << 23), 0, settle=0)
+    case.write(5 * FRAME + 40, 'CTRL', ctrl(1, 15, 6))
     case.run()
-    case.interference = interference
+
+    # one event a frame for the read sweep, anchored at the boundary after the frame
+    clipped = {}
+    for n in case.model.clipped:
+        clipped.setdefault(n // FRAME, []).append(n % FRAME)
+    assert sorted(clipped) == list(range(6, case.completed)), clipped
+    assert all(positions == [spike] for positions in clipped.values()), clipped
+    single = [k for k in clipped if k + 1 < len(case.model.frames)]
+    for k in single:
+        case.events.append((case.boundary(k + 1), spike, SAT_FRAME, 0, 0, 0))
+    case.notes.append(f'SAT set once in each of frames {single[0]} to {single[-1]}, by residual {spike}')
+    case.interference = None
     return case
 
 
@@ -456,7 +600,7 @@ def emit(case):
     folder = CASES / case.name
     folder.mkdir(parents=True, exist_ok=True)
     model = case.model
-    assert not any(model.saturated) or case.name == 'burst'
+    assert not any(model.saturated) or case.name in ('burst', 'sticky')
     events = sorted(case.events, key=lambda e: e[0])
     hex_file(folder / 'samples.hex', 16, case.samples)
     hex_file(folder / 'residuals.hex', 16, case.residuals)
@@ -465,7 +609,7 @@ def emit(case):
                                           for i, s, k, a, d, m in events])
     extra = []
     if case.bins:
-        extra = model.snapshots + [w for w in case.written if w[1] in case.bins]
+        extra = model.snapshots
         hex_file(folder / 'snapshots.hex', 72, [(u << 56) | (b << 48) | (word(im, 24) << 24) | word(re, 24)
                                                for u, b, (re, im) in extra])
     if case.name == 'sweep':

@@ -169,7 +169,11 @@ class Registers:
 
 
 class Canceller:
-    """Sample-level model. Register writes are events applied before a given sample."""
+    """Sample-level model. Register writes are events applied before a given sample.
+
+    Coefficient writes can also be frame events, applied between the update of frame j - 1 and
+    the multiply pass of frame j, where the block places every coefficient write.
+    """
 
     def __init__(self, sections=4):
         self.sections = sections
@@ -181,10 +185,12 @@ class Canceller:
         self.energies = []
         self.frames = []
         self.saturated = []
+        self.clipped = []
         self.delay_active = 1
         self.next_frame = 1
         self.pending = [(0, 0, self.regs.mu, 1)]
         self.pending_c = {}
+        self.frame_writes = {}
 
     def write(self, name, value):
         r = self.regs
@@ -207,8 +213,11 @@ class Canceller:
         else:
             raise ValueError(name)
 
-    def run(self, samples, events=()):
-        """samples: 14-bit signed ADC values; events: (sample index, register, value)."""
+    def run(self, samples, events=(), frame_events=()):
+        """samples: 14-bit signed ADC values; events: (sample index, register, value);
+        frame_events: (frame, 'COEF', (bin, real, imaginary))."""
+        for frame, name, value in frame_events:
+            self.frame_writes.setdefault(frame, []).append((name, value))
         schedule = {}
         for index, name, value in events:
             schedule.setdefault(index, []).append((name, value))
@@ -244,6 +253,8 @@ class Canceller:
         self.next_frame += 1
 
     def frame(self, k, enable, mu, delay):
+        for name, value in self.frame_writes.pop(k, []):
+            self.write(name, value)
         prediction = [0] * 128
         if enable:
             block = [self.sample(128 * k - 255 + j - delay) for j in range(256)]
@@ -260,17 +271,22 @@ class Canceller:
         for i in range(128):
             difference = self.sample(128 * k + i) - prediction[i]
             e = sat(difference, 16)
-            saturated = saturated or e != difference
+            if e != difference:
+                saturated = True
+                self.clipped.append(128 * k + i)
             errors.append(e)
             total += e * e
         self.residuals.extend(errors)
         self.energies.append(min(total >> 5, (1 << 32) - 1))
         self.saturated.append(saturated)
         if enable:
-            e_bins = real_spectrum([0] * 128 + errors)
-            for b in range(129):
-                gradient = cmul(conj(a[b]), e_bins[b])
-                self.coef[b] = (sat(self.coef[b][0] + rnd(gradient[0], mu), 24),
-                                sat(self.coef[b][1] + rnd(gradient[1], mu), 24))
+            self.update(k, a, errors, mu)
         self.frames.append((k, enable, mu, delay))
         return errors
+
+    def update(self, k, a, errors, mu):
+        e_bins = real_spectrum([0] * 128 + errors)
+        for b in range(129):
+            gradient = cmul(conj(a[b]), e_bins[b])
+            self.coef[b] = (sat(self.coef[b][0] + rnd(gradient[0], mu), 24),
+                            sat(self.coef[b][1] + rnd(gradient[1], mu), 24))

@@ -125,6 +125,7 @@ module icc_tb;
     if (name == "sweep") $readmemh({case_folder, "/notch.hex"}, notch_history, 0, extra_count - 1);
     if (name == "delay") $readmemh({case_folder, "/phases.hex"}, phases, 0, extra_count - 1);
     next_event = 0;
+    for (int i = 0; i < event_count; i++) if (events[i][87:80] == STREAM_COEF) placed_writes++;
     $display("case %s: %0d samples, %0d frames, %0d events", name, counts[0], frame_total, event_count);
   endtask
 
@@ -365,6 +366,26 @@ module icc_tb;
     wait (poll_idle);
   endtask
 
+  // Testbench processes that need the bus for a while hold the poller. A hold must never cover two
+  // frame completions, so it starts only once the poller has compared the last completed frame.
+  int poll_holds = 0;
+
+  task automatic hold_poller();
+    logic [31:0] count;
+    if (poll_holds == 0) begin
+      read_reg(REG_FRAME_COUNT, count);
+      while (poll_on && int'(count) > last_frame_count) @(negedge hclk);
+    end
+    poll_holds++;
+    poll_pause = 1;
+    wait (poll_idle);
+  endtask
+
+  task automatic release_poller();
+    poll_holds--;
+    if (poll_holds == 0) poll_pause = 0;
+  endtask
+
   task automatic resume_poller(input bit fresh);
     if (fresh) begin
       last_frame_count = 0;
@@ -375,11 +396,76 @@ module icc_tb;
 
   // events of the case: register writes and read checks before the sample they belong to
 
+  localparam int WRITE = 0;
+  localparam int CHECK = 1;
+  localparam int STREAM_COEF = 2;
+  localparam int RELOAD = 3;
+  localparam int RACING = 4;
+  localparam int SAT_FRAME = 5;
+
+  // processes started by events, which the end of the case waits for
+  int background = 0;
+
   task automatic apply_events(input int index);
     logic [31:0] data;
+    int kind;
+    int setting;
+    int address;
+    logic [31:0] value;
+    logic [31:0] other;
     while (next_event < event_count && int'(events[next_event][119:104]) == index) begin
-      if (events[next_event][103:88] != 0) stream.pause(int'(events[next_event][103:88]));
-      if (events[next_event][87:80] == 0) begin
+      kind = int'(events[next_event][87:80]);
+      setting = int'(events[next_event][103:88]);
+      address = int'(events[next_event][75:64]);
+      value = events[next_event][63:32];
+      other = events[next_event][31:0];
+      if (kind == STREAM_COEF) begin
+        background++;
+        fork
+          automatic int anchor = index;
+          automatic int stratum = setting;
+          automatic int bin_index = address;
+          automatic logic [47:0] word = {other[23:0], value[23:0]};
+          placed_write(anchor, stratum, bin_index, word);
+        join_none
+        next_event++;
+        continue;
+      end
+      if (kind == RELOAD) begin
+        reload_bins[reload_count] = address;
+        reload_words[reload_count] = {other[23:0], value[23:0]};
+        reload_count++;
+        if (next_event + 1 == event_count || int'(events[next_event + 1][87:80]) != RELOAD) begin
+          background++;
+          fork
+            automatic int anchor = setting;
+            reload_when_inactive(anchor);
+          join_none
+        end
+        next_event++;
+        continue;
+      end
+      if (kind == RACING) begin
+        background++;
+        fork
+          automatic int anchor = index;
+          automatic int last = setting;
+          racing_reads(anchor, last);
+        join_none
+        next_event++;
+        continue;
+      end
+      if (kind == SAT_FRAME) begin
+        background++;
+        fork
+          automatic int anchor = index;
+          saturation_read(anchor);
+        join_none
+        next_event++;
+        continue;
+      end
+      if (setting != 0) stream.pause(setting);
+      if (kind == WRITE) begin
         write_reg(events[next_event][75:64], events[next_event][63:32]);
         if (events[next_event][75:64] == REG_COEF_IM && first_coefficient_done == 0.0) begin
           first_coefficient_done = ahb.done_time;
@@ -425,7 +511,7 @@ module icc_tb;
   task automatic finish_case();
     real limit;
     limit = $realtime + 8000 * clk_period;
-    while ((stream.residuals < stream.expected_count - OUTPUT_LAG || frames_checked < frame_total)
+    while ((stream.residuals < stream.expected_count - OUTPUT_LAG || frames_checked < frame_total || background > 0)
            && $realtime < limit) begin
       stream.pause(16);
     end
@@ -437,6 +523,7 @@ module icc_tb;
     if (frames_checked != frame_total) begin
       fail($sformatf("ERR_ENERGY compared for %0d frames of %0d", frames_checked, frame_total));
     end
+    if (background != 0) fail($sformatf("%0d testbench processes of the case did not end", background));
     $display("compared %0d residuals and %0d frame energies", stream.compared, frames_checked);
   endtask
 
@@ -463,7 +550,16 @@ module icc_tb;
   int reset_points [16];
   int ahb_reset_point = -1;
   int held_points [2] = '{300, 900};
-  int gap_point = 700;
+  int gap_point = 1100;
+
+  // the input stops after the last sample of frame 5, and nothing else moves the samples around it
+  int held_gap_point = 6 * FRAME_SAMPLES;
+  localparam int HELD_GAP = 1000;
+
+  function automatic bit near_held_gap(input int n);
+    return n >= held_gap_point - OUTPUT_LAG - 8 && n <= held_gap_point + OUTPUT_LAG + 16;
+  endfunction
+
   int coefficient_reads = 0;
   int coefficient_bin = 0;
   int notch_reads = 0;
@@ -480,11 +576,13 @@ module icc_tb;
         if (n == ahb_reset_point && stream_pass == 0) fork ahb_reset_alone(); join_none
         if (n == reset_points[stream_pass]) core_reset_sequence(stream_pass % 3 == 2, stream_pass % 3 != 0);
       end
-      "coef": if (n > 0 && n % 37 == 5) racing_coefficient_read();
       "sweep": if (n > 1 && n % 24 == 0) notch_readback(n);
       "early_gap": begin
         if (n == gap_point) long_gap();
-        else if ($urandom_range(0, 15) == 0) stream.pause($urandom_range(1, 120));
+        else if (n == held_gap_point) begin
+          while (stream.since_accept() < SPACING + HELD_GAP - 1) @(negedge clk);
+        end
+        else if (!near_held_gap(n) && $urandom_range(0, 15) == 0) stream.pause($urandom_range(1, 120));
       end
       "burst": if (n == 4 * FRAME_SAMPLES + 30) begin
         expect_reg(REG_STATUS, 0, "STATUS.SAT before the burst", STATUS_SAT);
@@ -497,7 +595,7 @@ module icc_tb;
 
   task automatic after_sample(input int n);
     logic [31:0] status;
-    if (test == "early_gap" && n > 0 && $urandom_range(0, 9) == 0) begin
+    if (test == "early_gap" && n > 0 && !near_held_gap(n) && $urandom_range(0, 9) == 0) begin
       stream.send_early($urandom_range(1, 7));
       if ($urandom_range(0, 1)) begin
         read_reg(REG_STATUS, status);
@@ -712,6 +810,10 @@ module icc_tb;
     expect_reg(REG_COEF_IM, sign_extend({8'h00, imag_part}, 24), $sformatf("coefficient %0d, imaginary part", index));
   endtask
 
+  longint read_address;
+  longint read_done;
+  int     read_waits;
+
   task automatic racing_coefficient_read();
     logic [31:0] count_first;
     logic [31:0] count_last;
@@ -726,8 +828,15 @@ module icc_tb;
     read_reg(REG_FRAME_COUNT, count_first);
     write_reg(REG_COEF_ADDR, bin_index);
     ahb.transfer(0, REG_COEF_RE, 3'b010, 0, real_part, response, waits);
+    read_address = edge_at(ahb.address_time);
+    read_done = edge_at(ahb.done_time);
+    read_waits = waits;
     if (response != OKAY) fail("coefficient read failed");
     if (waits > most_coefficient_wait) most_coefficient_wait = waits;
+    if (waits > LONGEST_WAIT) begin
+      fail($sformatf("coefficient read of bin %0d waited %0d hclk cycles, the stated longest wait is %0d", bin_index,
+                     waits, LONGEST_WAIT));
+    end
     read_reg(REG_COEF_IM, imag_part);
     read_reg(REG_FRAME_COUNT, count_last);
     found = 0;
@@ -744,6 +853,290 @@ module icc_tb;
                      bin_index, real_part, imag_part, count_first, count_last));
     end
     coefficient_reads++;
+  endtask
+
+  // clk edges: the one that took a sample, the next one, and the one nearest a past time
+
+  task automatic wait_accepted(input int index);
+    while (stream.accepted <= index) @(negedge clk);
+  endtask
+
+  task automatic wait_edge(input longint number);
+    while (stream.cycle + 1 < number) @(negedge clk);
+  endtask
+
+  function automatic longint edge_at(input real when);
+    return stream.cycle - longint'((stream.rise_time - when) / clk_period);
+  endfunction
+
+  function automatic longint boundary_edge(input int anchor);
+    return stream.accept_edge[anchor] + BOUNDARY_DELAY;
+  endfunction
+
+  // coefficient writes placed in the schedule of a running stream
+
+  string stratum_names [4] = '{"multiply pass", "inverse transform to the update", "update", "after the update"};
+  int    stratum_writes [4] = '{0, 0, 0, 0};
+  int    placed_writes = 0;
+  int    placed_done = 0;
+  bit    coefficient_words_busy = 0;
+
+  // A write placed in the schedule of the frame whose boundary sample is anchor must land before the
+  // next frame's multiply pass. Inside the span from the multiply pass to the end of the next update it
+  // waits for that end, and after it it is served at once.
+  task automatic placed_write(input int anchor, input int stratum, input int bin_index, input logic [47:0] word);
+    longint boundary;
+    longint first;
+    longint last;
+    longint target;
+    longint address_edge;
+    longint done_edge;
+    logic [31:0] ignored;
+    response_t response;
+    int waits;
+    wait_accepted(anchor);
+    boundary = boundary_edge(anchor);
+    case (stratum)
+      0: begin
+        first = boundary + MULTIPLY_START;
+        last = boundary + MULTIPLY_END;
+      end
+      1: begin
+        first = boundary + MULTIPLY_END;
+        last = boundary + FRAME_PERIOD + UPDATE_START;
+      end
+      2: begin
+        first = boundary + FRAME_PERIOD + UPDATE_START;
+        last = boundary + FRAME_PERIOD + UPDATE_END;
+      end
+      default: begin
+        first = boundary + FRAME_PERIOD + UPDATE_END;
+        last = boundary + FRAME_PERIOD + MULTIPLY_START;
+      end
+    endcase
+    target = first + PLACE_MARGIN + longint'($urandom_range(0, 32'(last - first - 2 * PLACE_MARGIN)));
+
+    wait_edge(target - 200);
+    hold_poller();
+    wait_edge(target - 40);
+    if (coefficient_words_busy) fail("two placed coefficient writes overlap");
+    coefficient_words_busy = 1;
+    write_reg(REG_COEF_ADDR, 32'(bin_index));
+    write_reg(REG_COEF_RE, {8'h00, word[23:0]});
+    wait_edge(target);
+    ahb.transfer(1, REG_COEF_IM, 3'b010, {8'h00, word[47:24]}, ignored, response, waits);
+    address_edge = edge_at(ahb.address_time);
+    done_edge = edge_at(ahb.done_time);
+    coefficient_words_busy = 0;
+    release_poller();
+
+    $display("coefficient %0d written in the %s, %0d cycles after a boundary: done after %0d cycles, %0d waits",
+             bin_index, stratum_names[stratum], address_edge - boundary, done_edge - boundary, waits);
+    if (response != OKAY) fail($sformatf("placed write of coefficient %0d got %s", bin_index, response.name()));
+    if (address_edge < first + PLACE_MARGIN / 2 || address_edge > last - PLACE_MARGIN / 2) begin
+      fail($sformatf("placed write issued %0d cycles after the boundary, outside its stratum", address_edge - boundary));
+    end
+    if (waits > STREAM_WAIT) fail($sformatf("a coefficient write waited %0d hclk cycles on a stream of active frames", waits));
+    if (done_edge >= boundary + FRAME_PERIOD + MULTIPLY_START) begin
+      fail($sformatf("coefficient write done %0d cycles after the boundary, after the next multiply pass started",
+                     done_edge - boundary));
+    end
+    if (stratum == 3 && waits > REGISTER_WAIT) begin
+      fail($sformatf("coefficient write after the update waited %0d hclk cycles", waits));
+    end
+    if (stratum != 3 && done_edge < boundary + FRAME_PERIOD + UPDATE_END - EDGE_TOLERANCE) begin
+      fail($sformatf("coefficient write done %0d cycles after the boundary, inside the span that ends at %0d",
+                     done_edge - boundary, FRAME_PERIOD + UPDATE_END));
+    end
+    stratum_writes[stratum]++;
+    placed_done++;
+    background--;
+  endtask
+
+  // W reloaded at once when PRED_ACTIVE first reads zero after PRED_EN was cleared
+
+  int          reload_bins [16];
+  logic [47:0] reload_words [16];
+  int          reload_count = 0;
+  bit          reload_done = 0;
+
+  task automatic reload_when_inactive(input int anchor);
+    logic [31:0] status;
+    real last_one;
+    real first_zero;
+    longint boundary;
+    int polls;
+    int delay;
+    int fall;
+    hold_poller();
+    last_one = 0.0;
+    polls = 0;
+    forever begin
+      read_reg(REG_STATUS, status);
+      if (!(status & STATUS_PRED_ACTIVE)) break;
+      last_one = ahb.address_time;
+      polls++;
+      if (polls > 1000) begin
+        fail("PRED_ACTIVE stays one after PRED_EN was cleared");
+        break;
+      end
+    end
+    first_zero = ahb.address_time;
+    for (int i = 0; i < reload_count; i++) begin
+      write_reg(REG_COEF_ADDR, 32'(reload_bins[i]));
+      write_reg(REG_COEF_RE, {8'h00, reload_words[i][23:0]});
+      write_reg(REG_COEF_IM, {8'h00, reload_words[i][47:24]});
+    end
+    release_poller();
+
+    // PRED_ACTIVE must read one until the last active frame's update ends, and zero soon after. That
+    // update follows a boundary without a prediction, so it ends earlier than in an active frame.
+    delay = FRAME_SAMPLES - anchor % FRAME_SAMPLES;
+    fall = LAST_UPDATE_END + SPACING * (delay - 1);
+    if (stream.accepted <= anchor) begin
+      fail($sformatf("PRED_ACTIVE reads zero before sample %0d, the boundary after the last active frame", anchor));
+    end else begin
+      boundary = boundary_edge(anchor);
+      $display("PRED_ACTIVE read one %0d and zero %0d cycles after the boundary, the update ends at %0d; %0d words reloaded",
+               edge_at(last_one) - boundary, edge_at(first_zero) - boundary, fall, reload_count);
+      if (edge_at(first_zero) < boundary + fall - EDGE_TOLERANCE) begin
+        fail($sformatf("PRED_ACTIVE reads zero %0d cycles after the boundary, before the last update ends at %0d",
+                       edge_at(first_zero) - boundary, fall));
+      end
+      if (edge_at(last_one) > boundary + fall + EDGE_TOLERANCE) begin
+        fail($sformatf("PRED_ACTIVE still reads one %0d cycles after the boundary", edge_at(last_one) - boundary));
+      end
+    end
+    reload_done = 1;
+    background--;
+  endtask
+
+  // The first two reads fall in the first active frame, whose multiply pass starts early because no
+  // update of an earlier frame runs ahead of it: one before that pass, served at once, and one just
+  // after its start, which waits nearly the longest wait, until the next frame's update ends.
+  task automatic racing_reads(input int anchor, input int last);
+    longint boundary;
+    longint target;
+    wait_accepted(anchor);
+    boundary = boundary_edge(anchor);
+    for (int i = 0; stream.accepted < last; i++) begin
+      if (i == 0) target = boundary + $urandom_range(160, FIRST_MULTIPLY_START - PLACE_MARGIN - 40);
+      if (i == 1) target = boundary + $urandom_range(FIRST_MULTIPLY_START + PLACE_MARGIN, FIRST_MULTIPLY_START + 2 * PLACE_MARGIN);
+      if (i < 2) wait_edge(target - 100);
+      hold_poller();
+      if (i < 2) wait_edge(target);
+      racing_coefficient_read();
+      release_poller();
+      if (i < 2) begin
+        $display("coefficient read %0d cycles after the first active boundary: done after %0d cycles, %0d waits",
+                 read_address - boundary, read_done - boundary, read_waits);
+      end
+      if (i == 0 && read_address > boundary + FIRST_MULTIPLY_START - PLACE_MARGIN / 2) begin
+        fail("the first coefficient read came too late to fall before the first multiply pass");
+      end
+      if (i == 0 && read_waits > REGISTER_WAIT) begin
+        fail($sformatf("coefficient read before the first multiply pass waited %0d hclk cycles", read_waits));
+      end
+      if (i == 1 && (read_done < boundary + FRAME_PERIOD + UPDATE_END - EDGE_TOLERANCE
+                     || read_done >= boundary + FRAME_PERIOD + MULTIPLY_START)) begin
+        fail($sformatf("coefficient read in the first multiply pass done %0d cycles after its boundary, not after the next update",
+                       read_done - boundary));
+      end
+      if (i >= 1) repeat ($urandom_range(100, 250)) @(negedge clk);
+    end
+    background--;
+  endtask
+
+  // SAT is set once a frame, at one cycle of the residual pass. The first frames find that cycle by
+  // back-to-back STATUS reads, and the others place one clearing read on each cycle around it.
+
+  int     saturation_found = 0;
+  longint saturation_sum = 0;
+  int     saturation_step = -13;
+  int     saturation_last = 12;
+  int     saturation_before = 0;
+  int     saturation_after = 0;
+  int     saturation_kept = 0;
+
+  task automatic saturation_read(input int anchor);
+    logic [31:0] status;
+    logic [31:0] later;
+    longint boundary;
+    longint previous;
+    longint point;
+    response_t response;
+    int waits;
+    wait_accepted(anchor);
+    boundary = boundary_edge(anchor);
+
+    if (saturation_found < 3) begin
+      wait_edge(boundary + RESIDUAL_START - 120);
+      hold_poller();
+      previous = stream.cycle;
+      status = 0;
+      while (!(status & STATUS_SAT) && stream.cycle < boundary + RESIDUAL_END + 200) begin
+        read_reg(REG_STATUS, status);
+        if (!(status & STATUS_SAT)) previous = edge_at(ahb.address_time);
+      end
+      if (status & STATUS_SAT) begin
+        saturation_sum += (previous + edge_at(ahb.address_time)) / 2 - boundary;
+        saturation_found++;
+        $display("SAT set between %0d and %0d cycles after the boundary", previous - boundary,
+                 edge_at(ahb.address_time) - boundary);
+      end else begin
+        fail("SAT is not set in the residual pass of a frame with a saturated residual");
+      end
+      expect_reg(REG_STATUS, 0, "SAT after its clearing read", STATUS_SAT);
+      release_poller();
+      background--;
+      return;
+    end
+
+    if (saturation_step > saturation_last) begin
+      background--;
+      return;
+    end
+    point = boundary + saturation_sum / saturation_found + saturation_step;
+    wait_edge(point - 200);
+    hold_poller();
+    ahb.acquire();
+    wait_edge(point);
+    ahb.transfer(0, REG_STATUS, 3'b010, 0, status, response, waits, 1, 1);
+    ahb.release_bus();
+    wait_edge(boundary + saturation_sum / saturation_found + saturation_last + 40);
+    read_reg(REG_STATUS, later);
+    if (later & STATUS_SAT) expect_reg(REG_STATUS, 0, "SAT after its clearing read", STATUS_SAT);
+    release_poller();
+    if (response != OKAY) fail("STATUS read in the SAT sweep failed");
+    if ((status & STATUS_SAT) && (later & STATUS_SAT)) saturation_kept++;
+    else if (status & STATUS_SAT) saturation_before++;
+    else if (later & STATUS_SAT) saturation_after++;
+    else fail($sformatf("SAT event lost by a STATUS read %0d cycles from it", saturation_step));
+    saturation_step++;
+    background--;
+  endtask
+
+  // The residuals held when the input stops leave later by exactly the length of the gap, and those
+  // released after it at the nominal latency again.
+  task automatic held_gap_latency();
+    longint gap;
+    longint nominal;
+    longint latency;
+    int wrong;
+    gap = stream.accept_edge[held_gap_point] - stream.accept_edge[held_gap_point - 1] - SPACING;
+    nominal = LATENCY;
+    if (gap != HELD_GAP) fail($sformatf("the gap after sample %0d is %0d cycles, not %0d", held_gap_point - 1, gap, HELD_GAP));
+    wrong = 0;
+    for (int n = held_gap_point - OUTPUT_LAG; n < held_gap_point + 8; n++) begin
+      latency = stream.residual_edge[n] - stream.accept_edge[n];
+      if (latency != nominal + (n < held_gap_point ? gap : 0)) begin
+        if (wrong == 0) fail($sformatf("residual %0d leaves %0d cycles after its sample across a %0d-cycle gap",
+                                       n, latency, gap));
+        wrong++;
+      end
+    end
+    $display("gap of %0d cycles after sample %0d: residuals %0d to %0d left %0d cycles after their samples, then %0d",
+             gap, held_gap_point - 1, held_gap_point - OUTPUT_LAG, held_gap_point - 1, nominal + gap, nominal);
   endtask
 
   task automatic long_gap();
@@ -1158,8 +1551,9 @@ module icc_tb;
     if (latency < 0) fail("no residual at the nominal rate to measure the latency on");
     if (latency > LATENCY_LIMIT) fail($sformatf("latency %0d cycles exceeds %0d", latency, LATENCY_LIMIT));
     if (latency != best_latency(0, stream.residuals - 1)) fail("latency differs between samples at the nominal rate");
-    if (cycles[15:0] == 0) fail("FRAME_CYCLES is zero after the frames ran");
+    if (latency != LATENCY) fail($sformatf("latency %0d cycles, the schedule gives %0d", latency, LATENCY));
     if (cycles[15:0] > FRAME_LIMIT) fail($sformatf("FRAME_CYCLES %0d exceeds %0d", cycles[15:0], FRAME_LIMIT));
+    if (cycles[15:0] != INVERSE_END) fail($sformatf("FRAME_CYCLES reads %0d, the schedule gives %0d", cycles[15:0], INVERSE_END));
     expect_reg(REG_STATUS, STATUS_READY | STATUS_PRED_ACTIVE, "STATUS after the workload", STATUS_DEFINED);
     $display("register waits: at most %0d hclk cycles over %0d transfers", ahb.most_waits, ahb.transfers);
   endtask
@@ -1177,6 +1571,7 @@ module icc_tb;
     end
     $display("FIGURE latency_cycles %0d", worst);
     if (worst > LATENCY_LIMIT) fail($sformatf("latency %0d cycles exceeds %0d", worst, LATENCY_LIMIT));
+    if (worst != LATENCY) fail($sformatf("latency %0d cycles, the schedule gives %0d", worst, LATENCY));
   endtask
 
   // the predictor must not learn a white wanted signal, so its residual energy may not fall
@@ -1254,13 +1649,18 @@ module icc_tb;
       "coef": begin
         $display("%0d coefficient reads against the updates, longest wait %0d hclk cycles", coefficient_reads,
                  most_coefficient_wait);
-        if (coefficient_reads < 20) fail("too few coefficient reads");
-        if (most_coefficient_wait * hclk_period > 450 * clk_period) fail("a coefficient access waited over 450 clk cycles");
+        if (coefficient_reads < 8) fail("too few coefficient reads");
+        $display("%0d of %0d placed coefficient writes: %0d in the multiply pass, %0d before the update, %0d in the update, %0d after it",
+                 placed_done, placed_writes, stratum_writes[0], stratum_writes[1], stratum_writes[2], stratum_writes[3]);
+        if (placed_done != placed_writes || placed_writes == 0) fail("not every placed coefficient write was made");
+        foreach (stratum_writes[i]) if (stratum_writes[i] == 0) fail({"no coefficient write placed in the ", stratum_names[i]});
+        if (!reload_done) fail("W was not reloaded after the predictor stopped");
       end
       "delay": delay_figures();
       "early_gap": begin
         $display("%0d early offers, %0d STATUS.EARLY checks", stream.early, early_checks);
         if (early_checks < 10 || stream.early < 40) fail("too few early offers");
+        held_gap_latency();
       end
       "burst": begin
         if (!sat_before_checked) fail("STATUS.SAT was not read before the burst");
@@ -1273,10 +1673,15 @@ module icc_tb;
         if (sweep_step <= sweep_last) fail("the EARLY sweep did not finish");
         $display("EARLY offered at %0d positions around a clearing STATUS read: %0d lost, %0d read as one and kept",
                  sweep_last + 3, lost_events, kept_in_read);
+        $display("SAT read at %0d positions around its event: %0d before it, %0d after it, %0d read as one and kept",
+                 saturation_last + 14, saturation_before, saturation_after, saturation_kept);
+        if (saturation_step <= saturation_last) fail("the SAT sweep did not finish");
+        if (saturation_before == 0 || saturation_after + saturation_kept == 0) fail("the SAT sweep does not span its event");
       end
       default: ;
     endcase
 
+    if (ahb.most_waits > LONGEST_WAIT) fail($sformatf("a transfer waited %0d hclk cycles", ahb.most_waits));
     if (failures == 0 && stream.mismatches == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", failures);
     $finish;

@@ -34,6 +34,34 @@ package icc_tb_pkg;
   localparam int FRAME_LIMIT   = 1024;
   localparam int FRAME_SAMPLES = 128;
 
+  // Frame schedule in clk cycles from a boundary, which the sequencer takes 14 cycles after the
+  // cycle in which smp_valid presents its sample (three notch sections). The passes are those of an
+  // active frame after an active one. After an inactive frame the multiply pass starts in cycle
+  // 345, and after the last active frame the update ends in cycle 470 + 8(D - 1).
+  localparam int BOUNDARY_DELAY       = 14;
+  localparam int RESIDUAL_START       = 154;
+  localparam int RESIDUAL_END         = 239;
+  localparam int UPDATE_START         = 358;
+  localparam int UPDATE_END           = 623;
+  localparam int MULTIPLY_START       = 713;
+  localparam int MULTIPLY_END         = 863;
+  localparam int INVERSE_END          = 970;
+  localparam int FIRST_MULTIPLY_START = 345;
+  localparam int LAST_UPDATE_END      = 471;
+  localparam int FRAME_PERIOD         = FRAME_SAMPLES * SPACING;
+  localparam int LATENCY              = 1285;
+
+  // longest coefficient wait on a stream of active frames and in all, and longest register access,
+  // in hclk wait cycles
+  localparam int STREAM_WAIT          = 676;
+  localparam int LONGEST_WAIT         = 938;
+  localparam int REGISTER_WAIT        = 12;
+
+  // Bench placements keep this far from a schedule edge, to cover the request's crossing into the
+  // core, and checks of a time against the schedule allow the tolerance for the crossing back.
+  localparam int PLACE_MARGIN         = 24;
+  localparam int EDGE_TOLERANCE       = 8;
+
   localparam int MAX_SAMPLES   = 8192;
   localparam int MAX_EVENTS    = 256;
   localparam int MAX_FRAMES    = 64;

@@ -37,7 +37,7 @@ inputs_scan_chains := flow/scan_chains.tcl $(CONFIG)
 inputs_place_detail := flow/place_detail.tcl $(CONFIG) constraints/icc_func.sdc
 inputs_cts := flow/cts.tcl flow/clock_sinks.tcl $(CONFIG) constraints/icc_func.sdc
 inputs_route := flow/route.tcl flow/clock_sinks.tcl $(CONFIG) constraints/icc_func.sdc
-inputs_final := flow/final.tcl $(CONFIG)
+inputs_final := flow/eco.tcl flow/extract.tcl $(CONFIG) constraints/icc_func.sdc
 inputs_stream := flow/stream.py
 inputs_extract := flow/extract.tcl $(CONFIG) constraints/icc_func.sdc
 inputs_views := flow/views.tcl $(CONFIG) constraints/icc_func.sdc
@@ -89,17 +89,16 @@ $(BUILD)/4_cts.odb: $(call stamp,cts) $(BUILD)/5_place.odb
 $(BUILD)/6_route.odb: $(call stamp,route) $(BUILD)/4_cts.odb
 	$(call openroad_stage,route)
 
-$(BUILD)/6_final.odb: $(call stamp,final) $(BUILD)/6_route.odb
-	$(call openroad_stage,final)
+# The timing ECO on the extracted routed database writes the final database: drivers sized on the extracted
+# load, repair of slew, capacitance, setup and hold at both corners, incremental routing, antenna rounds, and a
+# second round where extraction still shows misses.
+$(BUILD)/6_route.def: $(BUILD)/6_route.odb
+	echo 'read_db $(BUILD)/6_route.odb' > $(BUILD)/route_def.tcl
+	echo 'write_def $(BUILD)/6_route.def' >> $(BUILD)/route_def.tcl
+	$(OPENROAD) -log $(LOGS)/route_def.log $(BUILD)/route_def.tcl
 
-# The timing ECO on the routed database is not yet part of the chain: it runs on a copy in build/eco.
-eco: $(BUILD)/6_route.odb
-	rm -rf build/eco && mkdir -p build/eco/logs
-	cp $(BUILD)/6_route.odb $(BUILD)/floorplan.rpt $(BUILD)/synchronizers.txt build/eco/
-	echo 'read_db build/eco/6_route.odb' > build/eco/def.tcl
-	echo 'write_def build/eco/6_route.def' >> build/eco/def.tcl
-	$(OPENROAD) -log build/eco/logs/def.log build/eco/def.tcl
-	ICC_BUILD=build/eco $(OPENROAD) -log build/eco/logs/eco.log flow/eco.tcl
+$(BUILD)/6_final.odb: $(call stamp,final) $(BUILD)/6_route.odb $(BUILD)/6_route.def
+	$(call openroad_stage,eco)
 
 # layout, parasitics and the timing views for the chip, one corner a session
 CORNERS := slow typ fast

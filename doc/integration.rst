@@ -235,7 +235,7 @@ agree on every input to 1 ps but put every clock-to-output arc late, by up to
 52 ps at slow, 34 ps at typical and 22 ps at fast, because they were written
 with the functional constraints' output loads still set. They are pessimistic
 for setup and optimistic for hold at the chip by that amount. Views written
-without those loads agree within 1 ps at every corner
-(``runs/patches/views_model_loads.diff``, not yet in the flow). The GDS is a
+without those loads agree within 1 ps at every corner, and the flow now
+writes them so. The GDS is a
 copy of ``6_final.gds``, which the own layout check and sign-off's DRC and LVS
 read.

@@ -41,22 +41,25 @@ set_dont_use $dont_use_cells
 report_corners route
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# placement before the repair
+# placement and pins before a repair
 proc cell_state {inst} {
     return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [cell_state $inst]
-}
-set pins {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        set terms {}
-        foreach iterm [$net getITerms] {
-            lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+proc record_layout {} {
+    global block placed pins
+    set placed {}
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [cell_state $inst]
+    }
+    set pins {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            set terms {}
+            foreach iterm [$net getITerms] {
+                lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+            dict set pins [$net getName] [lsort $terms]
         }
-        dict set pins [$net getName] [lsort $terms]
     }
 }
 
@@ -67,15 +70,99 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
-# repair on the extracted parasitics, new nets counted without wire
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,clone,split"
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -max_buffer_percent 20
+# pins over a slew or capacitance limit at any corner, with the limit and the value
+proc electrical_misses {} {
+    tee -variable log -quiet {report_check_types -max_slew -max_capacitance -violators -no_line_splits -digits 4}
+    set misses {}
+    set kind ""
+    foreach line [split $log "\n"] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+            set kind $section
+        } elseif {$kind ne "fanout"
+                  && [regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+ \(VIOLATED\)} $line -> pin limit value]} {
+            lappend misses [list $kind $pin $limit $value]
+        }
+    }
+    return $misses
+}
 
-# The spare flops carry no dont_touch, since the tree builder must reach their clock pins. Holding them for the
-# repair stops hold repair (RSZ-3009) where the scan input of one needs a buffer, so every spare is checked instead.
+# A driver over its limit gets a stronger cell of its own function, sized for the load with 40% to spare, or else
+# a buffer beside it that takes the whole net: a memory output, a spare, or a cell without a larger size.
+proc repair_electrical {} {
+    global block dont_use_cells
+    set micron [$block getDbUnitsPerMicron]
+    set seen {}
+    set mended 0
+    foreach miss [electrical_misses] {
+        lassign $miss kind pin_name limit value
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            puts "eco: $kind miss at port $pin_name left as it is"
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set net_name [get_full_name $net]
+        if {[dict exists $seen $net_name]} {
+            continue
+        }
+        dict set seen $net_name 1
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            puts "eco: $kind miss on $net_name left as it is"
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set master [$inst getMaster]
+
+        set ratio [expr {$value / $limit}]
+        set factor [expr {$kind eq "capacitance" ? 1.4 * $ratio : 2.0 * $ratio}]
+        set choice ""
+        if {![$master isBlock] && ![$inst isDoNotTouch] && ![string match spare_* [$inst getName]]
+            && [regexp {^(.+)_(\d+)$} [$master getName] -> family size]} {
+            set sizes {}
+            foreach cell [get_lib_cells -quiet ${family}_*] {
+                set name [get_name $cell]
+                if {[regexp "^${family}_(\\d+)\$" $name -> other] && $name ni $dont_use_cells
+                    && [[ord::get_db] findMaster $name] ne "NULL"} {
+                    lappend sizes $other
+                }
+            }
+            foreach other [lsort -integer -unique $sizes] {
+                if {$other >= $size * $factor} {
+                    set choice ${family}_$other
+                    break
+                }
+            }
+        }
+        if {$choice ne ""} {
+            puts "eco: $kind miss at $pin_name, [$inst getName] from [$master getName] to $choice"
+            replace_cell [$inst getName] $choice
+            incr mended
+            continue
+        }
+
+        set strength 4
+        while {$strength < 16 && $strength < $factor} {
+            set strength [expr {$strength * 2}]
+        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getLocation] x y
+        }
+        puts "eco: $kind miss at $pin_name, sg13g2_buf_$strength after [$inst getName]"
+        if {[catch {insert_buffer -buffer_cell sg13g2_buf_$strength -net $net \
+                -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+                -buffer_name eco_drive -net_name eco_drive} message]} {
+            puts "eco: no buffer after [$inst getName]: $message"
+            continue
+        }
+        incr mended
+    }
+    return $mended
+}
+
+# Spare flops are held through the driver, slew and setup repairs but not through hold repair, which stops
+# (RSZ-3009) where the scan input of one needs a buffer, so every spare is checked as well.
 proc check_spares {} {
     global block placed
     dict for {name state} $placed {
@@ -90,101 +177,147 @@ proc check_spares {} {
         }
     }
 }
-check_spares
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-        && [dict get $placed $name] eq [cell_state $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Legalizes what the repair changed, routes the nets whose pins changed or moved, mends antennas, fills and
+# writes the stage.
+proc place_and_route {} {
+    global block build_dir placed pins threads
 
-# wires of nets whose pins changed or moved
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name]
-        || [dict get $placed $name] ne [cell_state $inst]} {
-        dict set moved $name 1
-    }
-}
-set rerouted 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins $name] || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set terms {}
-    set touched 0
-    foreach iterm [$net getITerms] {
-        set inst_name [[$iterm getInst] getName]
-        lappend terms $inst_name/[[$iterm getMTerm] getName]
-        if {[dict exists $moved $inst_name]} {
-            set touched 1
+    # only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+            && [dict get $placed $name] eq [cell_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    if {$touched || [lsort $terms] ne [dict get $pins $name]} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-puts "eco: [dict size $moved] cells new, resized or moved, wires of $rerouted nets removed"
-global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+    check_placement -verbose
 
-# A database that needed no repair keeps its routing.
-set_thread_count 8
-if {[dict size $moved] > 0 || $rerouted > 0} {
-    detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
-}
-
-# Each antenna repair costs another pass of the router, so it repeats only while diodes are added.
-for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/antenna_drt.rpt] > 0} {incr round} {
-    if {![repair_antennas sg13g2_antennanp -iterations 1]} {
-        break
+    # wires of nets whose pins changed or moved
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name]
+            || [dict get $placed $name] ne [cell_state $inst]} {
+            dict set moved $name 1
+        }
     }
-    detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
-}
-set antennas [check_antennas -report_file $build_dir/antenna_drt.rpt]
-
-# Plain fill only: the kit's decap cells break M1.b next to routed Metal1.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-
-# global_connect skips dont_touch cells, so the spares are released for it and held again after
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        $inst setDoNotTouch 0
-        lappend held $inst
+    set rerouted 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $pins $name] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set terms {}
+        set touched 0
+        foreach iterm [$net getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            lappend terms $inst_name/[[$iterm getMTerm] getName]
+            if {[dict exists $moved $inst_name]} {
+                set touched 1
+            }
+        }
+        if {$touched || [lsort $terms] ne [dict get $pins $name]} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
     }
+    puts "eco: [dict size $moved] cells new, resized or moved, wires of $rerouted nets removed"
+    global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+
+    # A database that needed no repair keeps its routing.
+    set_thread_count $threads
+    if {[dict size $moved] > 0 || $rerouted > 0} {
+        detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+    }
+
+    # Each round costs another pass of the router. Diodes also go on nets within 10% of the limit, so that a
+    # rerouted net near it needs no further round. A net that gets a diode is routed again whole, with Metal2 and
+    # Metal3 held to half their tracks so that its long runs can move up, and the congestion that this reads on
+    # the routed nets is allowed.
+    set diodes 0
+    for {set round 0} {$round < 5} {incr round} {
+        if {[check_antennas -report_file $build_dir/antenna_drt.rpt] == 0} {
+            break
+        }
+        set_global_routing_layer_adjustment Metal2 0.5
+        set_global_routing_layer_adjustment Metal3 0.5
+        set added [repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion]
+        set_global_routing_layer_adjustment Metal2 0.3
+        set_global_routing_layer_adjustment Metal3 0.3
+        if {$added == $diodes} {
+            break
+        }
+        set diodes $added
+        detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+    }
+    set ::antennas [check_antennas -report_file $build_dir/antenna_drt.rpt]
+
+    # Plain fill only: the kit's decap cells break M1.b next to routed Metal1.
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+
+    # global_connect skips dont_touch cells, so the spares are released for it and held again after
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
+    }
+    global_connect
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+    check_supplies
+    check_spares
+
+    # final database and its views
+    write_db $build_dir/6_final.odb
+    write_def $build_dir/6_final.def
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/6_final.v
+    write_sdc -no_timestamp $build_dir/6_final.sdc
+    report_design_area
 }
-global_connect
-foreach inst $held {
-    $inst setDoNotTouch 1
-}
-check_supplies
+
+# Drivers over a limit are mended first, while every net still has its extracted parasitics. The resizer has no
+# wire model for a net once it has changed it (EST-0027), so repair_design alone left them over, and the placement
+# estimate reads these long nets at under half of their extracted capacitance.
+remove_fillers
+record_layout
+global_route -start_incremental
+hold_spare_flops 1
+repair_electrical
+repair_design
+repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+hold_spare_flops 0
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -max_buffer_percent 20
 check_spares
-
-# final database and its views
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/6_final.v
-write_sdc -no_timestamp $build_dir/6_final.sdc
-report_design_area
+place_and_route
 
 # slack of the final routing
 extract_stage 6_final
 report_corners final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Rerouted nets and new buffers are judged only once extracted, so misses found there get a second round.
+if {[llength [electrical_misses]] > 0 || $antennas > 0} {
+    remove_fillers
+    record_layout
+    global_route -start_incremental
+    puts "eco: second round, [repair_electrical] drivers mended"
+    check_spares
+    place_and_route
+    extract_stage 6_final
+    report_corners final
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 
 # the router's report, which is the route stage's own where nothing was routed again
 if {[file exists $build_dir/route_drc.rpt]} {

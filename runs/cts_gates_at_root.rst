@@ -29,7 +29,7 @@ estimate (``u_regs.hold_clk`` by 0.45 ns at slow).
 Change
 ------
 
-``runs/patches/cts_gates_at_root.diff`` (against ``flow/cts.tcl`` and ``flow/clock_sinks.tcl``):
+The change, made to ``flow/cts.tcl`` and ``flow/clock_sinks.tcl`` as a patch and since taken into the flow:
 
 * the clock gates stay on the pin's net beside the two taps, each placed at the centre of its own registers,
 * a gated net with registers under the bank row is split by side below its gate, as the taps are

@@ -23,7 +23,7 @@ one of its own ``buf_1`` repeaters then drove 383.6 fF.
 Change
 ------
 
-``runs/patches/eco_extracted_drivers.diff`` (against ``flow/eco.tcl``) sizes each driver over a limit on the
+The change to ``flow/eco.tcl``, kept as a patch until the stage joined the chain of ``make signoff``, sizes each driver over a limit on the
 extracted parasitics with 40% to spare, or inserts a ``buf_4`` or larger beside a driver with no larger size
 (memory outputs, spares, flops), before any other repair. It runs up to five antenna rounds with
 ``-ratio_margin 10`` and Metal2 and Metal3 held to half their tracks, and repeats placement, routing and
@@ -68,5 +68,4 @@ The antenna net is not mended; halving Metal2 and Metal3 did not move the detour
 this one net. A buffer at the driver end feeding only ``_108397_/A0`` would end the long run on a driver
 output, and was not tried. The remaining capacitance pins are memory outputs that the reroute lengthened.
 Fast hold fell by 15 ps where a ``buf_4`` followed a hold delay cell (bank 1 ``B_DIN[5]``), and setup TNS
-rose because ``repair_design`` ran after the sizing on stale parasitics. The patch is kept for the next
-closure round and is not in the flow.
+rose because ``repair_design`` ran after the sizing on stale parasitics. The change is now in ``flow/eco.tcl``, which writes the final database in the chain of ``make signoff``.

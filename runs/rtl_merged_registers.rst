@@ -54,7 +54,8 @@ places merge.
 What is not done
 ----------------
 
-The change, ``runs/patches/synth_keepdc.diff``, is not yet in ``flow/synth.tcl``. It adds 176 flops and about 900 cells, so the outline, which the
-floorplan derives from cell area, and every later stage change with it. The layout run from an empty
-``build/`` on this commit used the committed synthesis. The change goes in with the next full run, and the
-``rtl`` row of the pending list stays until a routed layout passes the check.
+The trial change to the synthesis script, which would have kept 176 redundant flops, was not taken. The
+registers that the RTL held twice were removed from the RTL instead. The committed synthesis then keeps the
+same 5,723 flops with or without ``-keepdc``, and the rtl check passes on its synthesized netlist (7 of 7
+items, 520 s, 110 of 19,175 points on 20,000 random cycles). The ``rtl`` row of the pending list stays until
+a routed layout of that RTL passes the check.

@@ -40,6 +40,7 @@ set_max_fanout 8 [current_design]
 set_dont_use $dont_use_cells
 report_corners route
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+source flow/clock_sinks.tcl
 
 # placement and pins before a repair
 proc cell_state {inst} {
@@ -292,6 +293,7 @@ proc place_and_route {} {
 remove_fillers
 record_layout
 global_route -start_incremental
+trim_clock_skew clk 0.12
 hold_spare_flops 1
 repair_electrical
 repair_design

@@ -16,16 +16,16 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  ROOT = Path(__file__).resolve().parent.parent
  CASES = ROOT / 'tests' / 'cases'
-@@ -32,6 +33,8 @@
- 
- WRITE, CHECK = 0, 1
+@@ -43,6 +44,8 @@
+ # strata of a stream coefficient write, from the boundary of frame j - 1
+ STRATA = ('multiply pass', 'inverse transform to the next update', 'update', 'after the update')
  
 +STATUS_SKIP = 1 << 11
 +
  
  def ctrl(pred_en, mu, delay, elimit=0xFF):
      return (elimit << 24) | ((delay - 1) << 8) | (mu << 4) | pred_en
-@@ -143,8 +146,8 @@
+@@ -154,12 +157,13 @@
  
  
  class TracedCanceller(Canceller):
@@ -33,10 +33,25 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 -        super().__init__(SECTIONS)
 +    def __init__(self, bins=(), revision='A0'):
 +        super().__init__(SECTIONS, revision)
+         self.late_writes = {}
          self.notches = [TracedNotch() for _ in range(SECTIONS)]
          self.bins = bins
          self.snapshots = []
-@@ -169,10 +172,11 @@
++        self.updates = []
+         self.snap()
+ 
+     def snap(self):
+@@ -172,7 +176,9 @@
+             self.snap()
+ 
+     def frame(self, *args):
++        before = list(self.coef)
+         errors = super().frame(*args)
++        self.updates.append((before, list(self.coef)))
+         self.snap()
+         return errors
+ 
+@@ -185,10 +191,11 @@
  
  
  class Case:
@@ -49,32 +64,34 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.samples = samples
          self.events = []
          self.model_events = []
-@@ -200,13 +204,13 @@
-     def resolve(self, index, bin_index, real, imag):
-         """The model event for a write before sample index: it lands after the multiply of the frame
-         in flight, whose update then adds its gradient to the written value."""
--        probe = TracedCanceller()
-+        probe = TracedCanceller(revision=self.revision)
-         probe.run(self.samples[:index], self.model_events)
-         frame = probe.next_frame - 1
-         if frame == 0 or not probe.pending or probe.pending[-1][1] == 0:
-             return (index, 'COEF', (bin_index, real, imag)), frame
-         after = FRAME * frame + FRAME
--        probe = TracedCanceller()
-+        probe = TracedCanceller(revision=self.revision)
-         probe.run(self.samples[:after], self.model_events)
-         before, updated = probe.updates[frame]
-         step = [u - b for u, b in zip(updated[bin_index], before[bin_index])]
-@@ -222,7 +226,7 @@
-             event, frame = self.resolve(index, bin_index, real, imag)
-             self.model_events.append(event)
-             self.written.append((frame, bin_index, (real, imag)))
+@@ -248,7 +255,7 @@
+             if index and address in (ADDRESS['CTRL'],):
+                 assert 8 <= index % FRAME <= 100, 'a CTRL write must stay clear of frame boundaries'
+         # the frame schedule comes from a first run, which coefficient writes cannot change
+-        self.model = TracedCanceller()
++        self.model = TracedCanceller(revision=self.revision)
+         self.model.run(self.samples, self.model_events)
+         last_frame = len(self.model.frames) - 1
+ 
+@@ -279,7 +286,7 @@
+                 self.frame_events.append((frame, 'COEF', (bin_index, real, imag)))
+             self.reload_frames.append(frame)
+ 
 -        self.model = TracedCanceller(self.bins)
 +        self.model = TracedCanceller(self.bins, self.revision)
-         self.residuals = self.model.run(self.samples, self.model_events)
+         self.residuals = self.model.run(self.samples, self.model_events, self.frame_events)
          assert len(self.model.energies) == len(self.samples) // FRAME
          # frame k's residual pass runs at the boundary of frame k + 1
-@@ -445,6 +449,109 @@
+@@ -288,7 +295,7 @@
+ 
+     def misplaced(self, late_writes, frame_events):
+         """Residuals that change when the given writes land in an update span instead."""
+-        probe = TracedCanceller()
++        probe = TracedCanceller(revision=self.revision)
+         for frame, name, value in late_writes:
+             probe.late_writes.setdefault(frame, []).append((name, value))
+         residuals = probe.run(self.samples, self.model_events, frame_events)
+@@ -589,6 +596,111 @@
      return case
  
  
@@ -156,7 +173,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    case.sweep_first = transient
 +
 +    # W stands still through the long transient, so coefficient reads during the suppressed updates of
-+    # frames 19 and 23 wait for the update to end and return the values left by frame 15's update
++    # frames 19 and 23 wait for the update to end and return the values left by frame 15's update.
++    # The stream stops while they wait. They must come after the update has started, because one made
++    # earlier in the span waits for an update that waits for samples.
 +    held = model.updates[15][1]
 +    assert held == model.updates[34][1] and held != model.updates[14][1]
 +    for frame, bin_index in ((20, 40), (24, 128)):
@@ -184,7 +203,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # output
  
  def hex_file(path, width, values):
-@@ -475,12 +582,21 @@
+@@ -619,12 +731,21 @@
          extra = case.phases
          hex_file(folder / 'phases.hex', 40, [(first << 24) | (last << 8) | delay for first, last, delay in extra])
      saturated = sum(model.saturated)
@@ -211,7 +230,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 diff -ruN a/model/icc_model.py b/model/icc_model.py
 --- a/model/icc_model.py
 +++ b/model/icc_model.py
-@@ -168,10 +168,21 @@
+@@ -168,6 +168,14 @@
          self.sections = sections
  
  
@@ -224,7 +243,11 @@ diff -ruN a/model/icc_model.py b/model/icc_model.py
 +
 +
  class Canceller:
-     """Sample-level model. Register writes are events applied before a given sample."""
+     """Sample-level model. Register writes are events applied before a given sample.
+ 
+@@ -175,7 +183,10 @@
+     the multiply pass of frame j, where the block places every coefficient write.
+     """
  
 -    def __init__(self, sections=4):
 +    def __init__(self, sections=4, revision='A0'):
@@ -234,17 +257,17 @@ diff -ruN a/model/icc_model.py b/model/icc_model.py
          self.sections = sections
          self.regs = Registers(sections)
          self.notches = [Notch() for _ in range(sections)]
-@@ -181,6 +192,9 @@
-         self.energies = []
+@@ -186,6 +197,9 @@
          self.frames = []
          self.saturated = []
+         self.clipped = []
 +        self.suppressed = []
 +        self.schedule = {}
 +        self.position = 0
          self.delay_active = 1
          self.next_frame = 1
          self.pending = [(0, 0, self.regs.mu, 1)]
-@@ -212,7 +226,9 @@
+@@ -221,7 +235,9 @@
          schedule = {}
          for index, name, value in events:
              schedule.setdefault(index, []).append((name, value))
@@ -254,7 +277,7 @@ diff -ruN a/model/icc_model.py b/model/icc_model.py
              self.pending_c = {}
              for name, value in schedule.get(n, []):
                  self.write(name, value)
-@@ -243,6 +259,22 @@
+@@ -252,6 +268,22 @@
          self.pending.append((k, enable, mu, delay))
          self.next_frame += 1
  
@@ -275,9 +298,9 @@ diff -ruN a/model/icc_model.py b/model/icc_model.py
 +        return 128 * (k + 1) + UPDATE_START_ALONE
 +
      def frame(self, k, enable, mu, delay):
-         prediction = [0] * 128
-         if enable:
-@@ -264,9 +296,14 @@
+         for name, value in self.frame_writes.pop(k, []):
+             self.write(name, value)
+@@ -277,9 +309,14 @@
              errors.append(e)
              total += e * e
          self.residuals.extend(errors)
@@ -291,6 +314,6 @@ diff -ruN a/model/icc_model.py b/model/icc_model.py
 +            skip = (energy >> 24) > self.limit_at(self.update_start(k))
 +        self.suppressed.append(skip)
 +        if enable and not skip:
-             e_bins = real_spectrum([0] * 128 + errors)
-             for b in range(129):
-                 gradient = cmul(conj(a[b]), e_bins[b])
+             self.update(k, a, errors, mu)
+         self.frames.append((k, enable, mu, delay))
+         return errors

@@ -40,7 +40,38 @@ set_max_fanout 8 [current_design]
 set_dont_use $dont_use_cells
 report_corners route
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-source flow/clock_sinks.tcl
+
+# After routing, the tree's spread comes from a few sinks. Registers on an upper branch that the builder reached
+# early get a delay buffer for each group of them on one net. The memories' clock pins, late behind the buffer
+# that keeps their slew down, are left: hung one level up the tree they came no earlier.
+# With both corners loaded, the late arrival is the slow corner's.
+proc trim_clock_skew {clock window} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set pins [all_registers -clock_pins -clock $clock]
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$sum / [llength $pins]}]
+
+    set early {}
+    foreach pin $pins {
+        if {$mean - [get_property $pin arrival_max_rise] > $window} {
+            dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    set delayed 0
+    set count 0
+    dict for {net group} $early {
+        lassign [[sta::sta_to_db_pin [lindex $group 0]] getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $group \
+            -buffer_name clkbuf_trim_$count -net_name clknet_trim_$count \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr delayed [llength $group]
+        incr count
+    }
+    puts [format "%s skew trim: mean late arrival %.3f ns, %d early sinks behind %d delay buffers" $clock $mean $delayed $count]
+}
 
 # placement and pins before a repair
 proc cell_state {inst} {

@@ -27,7 +27,7 @@ $(LOGS) $(STAMPS):
 	mkdir -p $@
 
 # committed inputs of each stage
-inputs_synth := flow/synth.tcl flow/abc_delay.script $(CONFIG) design.json $(RTL)
+inputs_synth := flow/synth.tcl flow/abc_delay.script $(CONFIG) $(STAMPS)/design_synth.json $(RTL)
 inputs_scan := flow/scan.tcl $(CONFIG)
 inputs_floorplan := flow/floorplan.tcl $(CONFIG) constraints/icc_func.sdc
 inputs_pdn := flow/pdn.tcl $(CONFIG)
@@ -50,6 +50,13 @@ $(STAMPS)/%.sha256: FORCE | $(STAMPS)
 	$(if $(inputs_$*),,$(error no inputs listed for the stage $*))
 	@sha256sum $(inputs_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+# Synthesis reads design.json's top, files, includes and clock, not the bench's runs.
+$(STAMPS)/design_synth.json: FORCE | $(STAMPS)
+	@python3 -c 'import json, sys; design = json.load(open("design.json")); design.pop("bench", None); print(json.dumps(design, indent=1, sort_keys=True))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sha256: $(STAMPS)/design_synth.json
 
 # synthesis
 $(BUILD)/synth.v: $(call stamp,synth) | $(LOGS)

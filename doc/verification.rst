@@ -166,7 +166,30 @@ Not covered by the bench
   reaches the core some 50 to 75 cycles after its multiply pass starts, not
   in its first cycle, so the two seeds wait 899 and 901 ``hclk`` cycles
   against the stated 938.
-- The B0 revision, which is not built yet.
+
+Revision B0
+-----------
+
+Revision B0's bench is the A0 bench with ``eco/b0_bench.patch`` applied by
+``eco/apply.sh`` to a copy, and its model is the A0 model with
+``eco/b0_model.diff`` (``Canceller(revision='B0')``). B0 keeps twelve runs: its
+``sticky`` run goes on, after a core reset, to the ``elimit`` case, which
+compares 36 frames with the B0 model. It covers updates above ELIMIT, below it
+and equal to it (not suppressed), an ELIMIT write in the middle of an update
+(no effect on that update) and one just before an update starts, SKIP after
+each update, STATUS reads stepped one cycle at a time across the set in 17
+suppressed frames (none lost or counted twice, and the bit stays set where the
+read meets the set), two coefficient reads during suppressed updates, which
+wait and return the unchanged W, and PRED_ACTIVE falling after a suppressed
+last update. Every other run passes on B0 with ELIMIT at its reset value.
+
+On the B0 copy of commit d9b49b1 signoff passed design (14 of 14), bench
+(16 of 16), coverage (3 of 3, 99.67% of lines and 98.89% of branches) and
+mutants (2 of 2, 27 of 30 and 17 of 20 caught). No mutant was drawn in the B0
+logic. Hand-made faults of the B0 RTL, each run once on a copy outside the
+repository (the A0 RTL, ELIMIT compared through the update instead of captured
+at its start, a clearing read that beats the set, ``>=`` for ``>``), each
+failed the run.
 
 The project's own netlist simulations are ``scripts/reset_sim.sh`` (four-state
 Icarus run, no control output unknown after reset) and ``scripts/scan_shift.sh``

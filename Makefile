@@ -111,6 +111,7 @@ $(BUILD)/6_final.odb: $(call stamp,final) $(BUILD)/6_route.odb $(BUILD)/6_route.
 CORNERS := slow typ fast
 HANDOFF := $(BUILD)/handoff
 include flow/handoff.mk
+include flow/b0.mk
 
 gds: $(BUILD)/6_final.gds
 views: $(foreach corner,$(CORNERS),$(HANDOFF)/icc_$(corner).lib)

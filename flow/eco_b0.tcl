@@ -1,0 +1,645 @@
+source flow/config.tcl
+source flow/eco_b0_netlist.tcl
+source flow/eco_b0_match.tcl
+set_thread_count $threads
+if {[info exists ::env(ICC_B0_BUILD)]} {
+    set out_dir $::env(ICC_B0_BUILD)
+} else {
+    set out_dir build/b0
+}
+set work_dir $out_dir/patch
+file mkdir $work_dir $out_dir/logs
+
+read_db $build_dir/6_final.odb
+read_libraries
+set block [ord::get_db_block]
+set liberty [cell_lib slow]
+set cell_functions [read_cell_functions $liberty]
+
+# A0 as read, for the placement check and the touched wires
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [cell_state $inst]
+}
+set terms_before [net_terms $block]
+
+# registers and pins of the change, by name
+set coef_macro u_bin.u_coef.u_macro
+set coef_pins {A_WEN A_MEN}
+set update_start_reg u_bin.update_start_reg
+set update_we_reg u_bin.update_we_reg
+set energy_regs {}
+set limit_regs {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    lappend energy_regs "u_resid.err_energy\[[expr {$bit + 24}]\]_reg"
+    lappend limit_regs "u_regs.elimit\[$bit\]_reg"
+}
+set status_bits {
+    {u_regs.sticky[0]_reg u_regs.rsp_rdata[8]_reg}
+    {u_regs.sticky[1]_reg u_regs.rsp_rdata[9]_reg}
+    {u_regs.sticky[2]_reg u_regs.rsp_rdata[10]_reg}
+}
+set flag_read_reg u_regs.rsp_rdata[11]_reg
+set spare_limit 30
+
+# STATUS read select and clear, by function
+lassign [match_status_nets $status_bits $work_dir $liberty] select_literals clear_literal
+puts "eco: STATUS read select as [join [lmap literal $select_literals {literal_text $literal}] { & }],\
+ its clear as [literal_text $clear_literal]"
+
+# Cells between update_we and the memory's enables that also serve other loads (the address and data
+# multiplexers) are copied with the gated update_we; cells that serve only the enables are rewired in place.
+set we_net [pin_net $update_we_reg Q]
+set fanout {}
+set queue [list $we_net]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $fanout [$inst getName]]} {
+            continue
+        }
+        set output [output_iterm $inst]
+        if {$output ne "" && [combinational [[$inst getMaster] getName] [[$output getMTerm] getName]]
+            && [$output getNet] ne "NULL"} {
+            dict set fanout [$inst getName] 1
+            lappend queue [$output getNet]
+        }
+    }
+}
+set macro [find_inst $coef_macro]
+set sink_iterms {}
+set sink_nets {}
+foreach pin $coef_pins {
+    set iterm [$macro findITerm $pin]
+    lappend sink_iterms $iterm
+    lappend sink_nets [$iterm getNet]
+}
+lassign [trace_cone $sink_nets] enable_order enable_inputs
+set path {}
+foreach inst $enable_order {
+    if {[dict exists $fanout [$inst getName]]} {
+        lappend path $inst
+    }
+}
+set exclusive [lmap inst $path {$inst getName}]
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst $path {
+        if {[$inst getName] ni $exclusive} {
+            continue
+        }
+        foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $exclusive && $iterm ni $sink_iterms} {
+                set exclusive [lsearch -all -inline -not -exact $exclusive [$inst getName]]
+                set changed 1
+                break
+            }
+        }
+    }
+}
+set shared {}
+foreach inst $path {
+    if {[$inst getName] ni $exclusive} {
+        lappend shared $inst
+    }
+}
+puts "eco: [llength $path] cells from update_we to the enables, [llength $shared] shared and copied"
+
+# frontier: inputs of the rewired cells and enable pins that take a changed net
+set frontier {}
+foreach net [concat [list $we_net] [lmap inst $shared {[output_iterm $inst] getNet}]] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ([[$iterm getInst] getName] in $exclusive || $iterm in $sink_iterms)} {
+            dict lappend frontier [$net getName] $iterm
+        }
+    }
+}
+
+# patch netlist for Yosys: the comparator as placed spares would build it, the rest as logic
+set ports {}
+proc port {name net_name} {
+    global ports
+    dict set ports $name $net_name
+    return $name
+}
+proc expression {function connections} {
+    regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {[dict get $connections &]} body
+    return "([string map {! ~ * & + |} [subst $body]])"
+}
+
+set body {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    port energy_$bit [[pin_net [lindex $energy_regs $bit] Q] getName]
+    port limit_$bit [[pin_net [lindex $limit_regs $bit] Q] getName]
+}
+port update_start [[pin_net $update_start_reg Q] getName]
+port update_we [$we_net getName]
+set select_terms {}
+foreach literal $select_literals {
+    lassign $literal net_name polarity
+    set name [port select_[llength $select_terms] $net_name]
+    lappend select_terms [expr {$polarity ? $name : "~$name"}]
+}
+lassign $clear_literal net_name polarity
+set read_clear [expr {$polarity ? [port clear_net $net_name] : "~[port clear_net $net_name]"}]
+port rdata_a0 [[pin_net $flag_read_reg D] getName]
+foreach name {suppress_q suppress_q_n skipped_q skipped_q_n} {
+    port $name ""
+}
+
+lappend body "  sg13g2_inv_1 compare_limit_0 (.A(limit_0), .Y(limit_0_n));"
+lappend body "  sg13g2_and2_1 compare_above_0 (.A(energy_0), .B(limit_0_n), .X(above_0));"
+for {set bit 1} {$bit < 8} {incr bit} {
+    set below [expr {$bit - 1}]
+    lappend body "  sg13g2_xnor2_1 compare_equal_$bit (.A(energy_$bit), .B(limit_$bit), .Y(equal_$bit));"
+    lappend body "  sg13g2_mux2_1 compare_above_$bit (.A0(energy_$bit), .A1(above_$below), .S(equal_$bit), .X(above_$bit));"
+}
+set select "([join $select_terms { & }])"
+lappend body "  assign suppress_d = update_start ? above_7 : suppress_q;"
+lappend body "  assign skipped_d = (skipped_q & ~($read_clear)) | (update_start & above_7);"
+lappend body "  assign rdata_d = rdata_a0 | (skipped_q & $select);"
+lappend body "  assign gated_we = update_we & suppress_q_n;"
+
+set copies [dict create [$we_net getName] gated_we]
+set index 0
+foreach inst $shared {
+    set output [output_iterm $inst]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set name [[$iterm getNet] getName]
+        if {[dict exists $copies $name]} {
+            dict set connections [[$iterm getMTerm] getName] [dict get $copies $name]
+        } else {
+            dict set connections [[$iterm getMTerm] getName] [port side_$index $name]
+            incr index
+        }
+    }
+    set function [dict get $cell_functions [[$inst getMaster] getName] [[$output getMTerm] getName]]
+    dict set copies [[$output getNet] getName] copy_$index
+    lappend body "  assign copy_$index = [expression $function $connections];"
+    incr index
+}
+set outputs {suppress_d skipped_d rdata_d}
+set enable_sinks {}
+set index 0
+dict for {name iterms} $frontier {
+    lappend body "  assign enable_$index = [dict get $copies $name];"
+    lappend outputs enable_$index
+    dict set enable_sinks enable_$index $iterms
+    incr index
+}
+set handle [open $work_dir/patch.v w]
+puts $handle "module b0_patch ([join [concat [dict keys $ports] $outputs] {, }]);"
+foreach name [dict keys $ports] {
+    puts $handle "  input $name;"
+}
+foreach name $outputs {
+    puts $handle "  output $name;"
+}
+foreach line $body {
+    if {[regexp {assign (\w+) =} $line -> name] || [regexp {\.[XY]\((\w+)\)} $line -> name]} {
+        if {$name ni $outputs} {
+            puts $handle "  wire $name;"
+        }
+    }
+}
+puts $handle [join $body "\n"]
+puts $handle "endmodule"
+close $handle
+
+# Every cell outside the spare mix is barred. ABC needs a buffer to map, and any that it leaves is a wire.
+set mix {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xnor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+    sg13g2_mux2_1 sg13g2_inv_1}
+set barred {}
+foreach master [dict keys $cell_functions] {
+    if {$master ni $mix && $master ne "sg13g2_buf_1"} {
+        lappend barred -dont_use $master
+    }
+}
+set handle [open $work_dir/patch.ys w]
+puts $handle "read_liberty -lib $liberty"
+puts $handle "read_verilog $work_dir/patch.v"
+puts $handle "hierarchy -top b0_patch"
+puts $handle "synth -top b0_patch -flatten"
+puts $handle "abc -liberty $liberty $barred"
+puts $handle "opt_clean -purge"
+puts $handle "stat"
+puts $handle "write_verilog -noattr $work_dir/patch_mapped.v"
+close $handle
+exec yosys -q -l $work_dir/patch.log -s $work_dir/patch.ys >@ stdout 2>@ stderr
+
+# mapped cells and the wires that Yosys aliases
+set handle [open $work_dir/patch_mapped.v]
+set text [read $handle]
+close $handle
+set cells {}
+set alias {}
+foreach {all master name body} [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+    set pins {}
+    foreach {all pin signal} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+        dict set pins $pin [string trim $signal]
+    }
+    if {$master eq "sg13g2_buf_1"} {
+        dict set alias [dict get $pins X] [dict get $pins A]
+    } else {
+        lappend cells [list $master [string trim $name] $pins]
+    }
+}
+foreach {all target source} [regexp -all -inline {assign\s+(\S+)\s*=\s*([^;]+);} $text] {
+    dict set alias $target [string trim $source]
+}
+proc resolve {signal} {
+    global alias
+    while {[dict exists $alias $signal]} {
+        set signal [dict get $alias $signal]
+    }
+    if {[regexp {'} $signal]} {
+        error "the patch maps $signal to a constant"
+    }
+    return $signal
+}
+set gates [expr {[llength $cells] + 2}]
+puts "eco: the patch maps to [llength $cells] gates and 2 flops"
+if {$gates > $spare_limit} {
+    error "the patch needs $gates spare cells, over $spare_limit"
+}
+
+# free spares of each kind, and spare flops on an ungated clk leaf
+set spares_free {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match *_flop $name]} {
+        set free 1
+        foreach pin {D RESET_B} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || ![regexp {^spare_\d+_\d+_(low|high)$} [$net getName]]} {
+                set free 0
+            }
+        }
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$free && $clock_net ne "NULL" && [clock_root $clock_net] eq "clk"} {
+            dict lappend spares_free $master $inst
+        }
+    } elseif {[free_spare $inst]} {
+        dict lappend spares_free $master $inst
+    }
+}
+
+# flops beside the registers that they serve
+lassign [inst_centre [find_inst $update_we_reg]] x y
+set suppress_flop [take_spare sg13g2_sdfrbp_1 $x $y]
+lassign [inst_centre [find_inst $flag_read_reg]] x y
+set skipped_flop [take_spare sg13g2_sdfrbp_1 $x $y]
+puts "eco: update_suppress on [$suppress_flop getName], update_skipped on [$skipped_flop getName]"
+
+# gates from the loads back, each on the free spare nearest its placed loads and drivers
+set driver_of {}
+foreach cell $cells {
+    lassign $cell master name pins
+    dict for {pin signal} $pins {
+        if {$pin in {Y X}} {
+            dict set driver_of [resolve $signal] $name
+        }
+    }
+}
+set sink_places [dict create suppress_d [list $suppress_flop] skipped_d [list $skipped_flop] \
+    rdata_d [list [find_inst $flag_read_reg]]]
+dict for {name iterms} $enable_sinks {
+    dict set sink_places $name [lmap iterm $iterms {$iterm getInst}]
+}
+set flop_outputs [dict create suppress_q $suppress_flop suppress_q_n $suppress_flop skipped_q $skipped_flop \
+    skipped_q_n $skipped_flop]
+set assigned {}
+set remaining $cells
+while {[llength $remaining]} {
+    set progress 0
+    foreach cell $remaining {
+        lassign $cell master name pins
+        set output [resolve [expr {[dict exists $pins Y] ? [dict get $pins Y] : [dict get $pins X]}]]
+        set places {}
+        set ready 1
+        foreach other $cells {
+            lassign $other other_master other_name other_pins
+            dict for {pin signal} $other_pins {
+                if {$pin ni {Y X} && [resolve $signal] eq $output} {
+                    if {![dict exists $assigned $other_name]} {
+                        set ready 0
+                    } else {
+                        lappend places [dict get $assigned $other_name]
+                    }
+                }
+            }
+        }
+        if {!$ready} {
+            continue
+        }
+        foreach port_name $outputs {
+            if {[resolve $port_name] eq $output} {
+                lappend places {*}[dict get $sink_places $port_name]
+            }
+        }
+        dict for {pin signal} $pins {
+            set signal [resolve $signal]
+            if {$pin in {Y X}} {
+                continue
+            }
+            if {[dict exists $flop_outputs $signal]} {
+                lappend places [dict get $flop_outputs $signal]
+            } elseif {[dict exists $ports $signal]} {
+                set driver [net_driver [$block findNet [dict get $ports $signal]]]
+                if {$driver ne ""} {
+                    lappend places [$driver getInst]
+                }
+            }
+        }
+        set x 0
+        set y 0
+        foreach inst $places {
+            lassign [inst_centre $inst] px py
+            set x [expr {$x + $px / double([llength $places])}]
+            set y [expr {$y + $py / double([llength $places])}]
+        }
+        dict set assigned $name [take_spare $master [expr {round($x)}] [expr {round($y)}]]
+        set remaining [lsearch -all -inline -not -exact $remaining $cell]
+        set progress 1
+    }
+    if {!$progress} {
+        error "the patch has a loop outside its flops"
+    }
+}
+
+# A0 cones of the changed pins, for the proof of the patch
+set flag_d [[find_inst $flag_read_reg] findITerm D]
+set a0_cones [export_cones [concat $sink_nets [list [$flag_d getNet]]] _a \
+    [dict create [$we_net getName] we_gated]]
+
+# routing layers and capacity as in the route stage
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -start_incremental
+
+# nets of the patch: existing ones for the ports, new ones inside
+proc patch_net {signal} {
+    global ports block flop_nets
+    set signal [resolve $signal]
+    if {[dict exists $flop_nets $signal]} {
+        return [dict get $flop_nets $signal]
+    }
+    if {[dict exists $ports $signal]} {
+        return [$block findNet [dict get $ports $signal]]
+    }
+    set name b0_[string map {\\ "" " " "" . _ \[ _ \] ""} $signal]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+# The flops take the reset of the register that the RTL puts beside them, from the leaf of that reset's
+# buffer tree nearest to them with room under the fanout limit of 8.
+proc reset_net {flop reference} {
+    global block cell_functions
+    set net [pin_net $reference RESET_B]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        set pin [[$driver getMTerm] getName]
+        if {![dict exists $cell_functions $master $pin] || [dict get $cell_functions $master $pin] ne "A"} {
+            break
+        }
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    set tree [list $net]
+    set best [pin_net $reference RESET_B]
+    set best_distance -1
+    lassign [inst_centre $flop] fx fy
+    for {set index 0} {$index < [llength $tree]} {incr index} {
+        set net [lindex $tree $index]
+        set loads 0
+        set x 0
+        set y 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            lassign [inst_centre [$iterm getInst]] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+            set master [[[$iterm getInst] getMaster] getName]
+            set output [output_iterm [$iterm getInst]]
+            if {$output eq ""} {
+                continue
+            }
+            set pin [[$output getMTerm] getName]
+            if {[dict exists $cell_functions $master $pin] && [dict get $cell_functions $master $pin] eq "A"
+                && [$output getNet] ne "NULL"} {
+                lappend tree [$output getNet]
+            }
+        }
+        if {$loads > 0 && $loads < 8} {
+            set distance [expr {abs($x / $loads - $fx) + abs($y / $loads - $fy)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+set flop_nets {}
+foreach {flop prefix reference} [list $suppress_flop suppress $update_start_reg $skipped_flop skipped [lindex $status_bits 0 0]] {
+    clear_dont_touch $flop
+    foreach {pin suffix} {Q q Q_N q_n} {
+        set iterm [$flop findITerm $pin]
+        if {[$iterm getNet] eq "NULL"} {
+            $iterm connect [odb::dbNet_create $block b0_${prefix}_$suffix]
+        }
+        dict set flop_nets ${prefix}_$suffix [$iterm getNet]
+    }
+    set reset [reset_net $flop $reference]
+    [$flop findITerm RESET_B] disconnect
+    [$flop findITerm RESET_B] connect $reset
+}
+
+# spares take their gates' connections, tie nets released
+foreach cell $cells {
+    lassign $cell master name pins
+    set inst [dict get $assigned $name]
+    clear_dont_touch $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            $iterm disconnect
+        }
+    }
+    dict for {pin signal} $pins {
+        [$inst findITerm $pin] connect [patch_net $signal]
+    }
+}
+foreach {flop output} [list $suppress_flop suppress_d $skipped_flop skipped_d] {
+    [$flop findITerm D] disconnect
+    [$flop findITerm D] connect [patch_net $output]
+}
+$flag_d disconnect
+$flag_d connect [patch_net rdata_d]
+dict for {name iterms} $enable_sinks {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect [patch_net $name]
+    }
+}
+foreach inst [concat [dict values $assigned] [list $suppress_flop $skipped_flop]] {
+    $inst setDoNotTouch 1
+}
+
+# proof of the patched cones against A0 and the RTL's next state of the new flops
+set b0_cones [export_cones [concat [lmap iterm $sink_iterms {$iterm getNet}] [list [$flag_d getNet] \
+    [[$suppress_flop findITerm D] getNet] [[$skipped_flop findITerm D] getNet]]] _b {}]
+lassign [lindex $a0_cones 3] enable_a0 memory_a0 flag_a0
+lassign [lindex $b0_cones 3] enable_b0 memory_b0 flag_b0 suppress_b0 skipped_b0
+set b0_ties [lindex $b0_cones 4]
+set suppress_q [verilog_name [[dict get $flop_nets suppress_q] getName]]
+set skipped_q [verilog_name [[dict get $flop_nets skipped_q] getName]]
+set update_start [verilog_name [dict get $ports update_start]]
+set energy [lmap bit {7 6 5 4 3 2 1 0} {verilog_name [dict get $ports energy_$bit]}]
+set limit [lmap bit {7 6 5 4 3 2 1 0} {verilog_name [dict get $ports limit_$bit]}]
+set exceeds "({[join $energy {, }]} > {[join $limit {, }]})"
+set select_b0 [join [lmap literal $select_literals {literal_signal $literal _b $b0_ties}] { & }]
+set clear_b0 [literal_signal $clear_literal _b $b0_ties]
+set definitions [list "  wire we_gated = [verilog_name [$we_net getName]] & ~$suppress_q;"]
+foreach {inverted true} [list suppress_q_n $suppress_q skipped_q_n $skipped_q] {
+    if {[[dict get $flop_nets $inverted] getName] in [lindex $b0_cones 0]} {
+        lappend definitions "  assign [verilog_name [[dict get $flop_nets $inverted] getName]] = ~$true;"
+    }
+}
+set failed [prove_patch $work_dir $a0_cones $b0_cones $definitions [list \
+    "write enable" "($enable_b0 == $enable_a0)" \
+    "memory enable" "($memory_b0 == $memory_a0)" \
+    "STATUS read data" "($flag_b0 == ($flag_a0 | ($skipped_q & $select_b0)))" \
+    "update_suppress" "($suppress_b0 == ($update_start ? $exceeds : $suppress_q))" \
+    "update_skipped" "($skipped_b0 == (($skipped_q & ~($clear_b0)) | ($update_start & $exceeds)))"]]
+if {[llength $failed]} {
+    error "the patch is not proved for: [join $failed {, }]"
+}
+puts "eco: patch proved against A0 and the RTL's next state (write and memory enables, STATUS read data, two flops)"
+
+set handle [open $out_dir/spares_used.rpt w]
+foreach cell $cells {
+    lassign $cell master name pins
+    puts $handle "[[dict get $assigned $name] getName] $master"
+}
+puts $handle "[$suppress_flop getName] sg13g2_sdfrbp_1 update_suppress"
+puts $handle "[$skipped_flop getName] sg13g2_sdfrbp_1 update_skipped"
+close $handle
+
+# wires of every net whose pins changed
+set terms_after [net_terms $block]
+set touched {}
+dict for {name terms} $terms_after {
+    if {![dict exists $terms_before $name] || [dict get $terms_before $name] ne $terms} {
+        lappend touched $name
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts "eco: $gates spare cells used, wires of [llength $touched] nets routed again"
+
+# The netlist is written ahead of routing, because write_verilog stopped with STA-0565 after the router in
+# one session. Routing changes no connection, which is checked below.
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out_dir/6_final.v
+global_route -end_incremental -congestion_report_file $out_dir/congestion_b0.rpt
+
+set_thread_count 4
+detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+
+# antennas are repaired by layer jumpers only, since a diode would be a new cell
+set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+for {set round 0} {$round < 2 && $antennas > 0} {incr round} {
+    if {![repair_antennas sg13g2_antennanp -jumper_only -iterations 1]} {
+        break
+    }
+    detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+}
+
+# no cell added, removed, moved, flipped or resized, fill included
+set misses 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+        puts "eco: new cell $name"
+        incr misses
+    } elseif {[dict get $placed $name] ne [cell_state $inst]} {
+        puts "eco: $name changed from [dict get $placed $name] to [cell_state $inst]"
+        incr misses
+    }
+}
+if {[llength [$block getInsts]] != [dict size $placed]} {
+    puts "eco: [dict size $placed] cells in A0, [llength [$block getInsts]] in B0"
+    incr misses
+}
+if {$misses} {
+    error "the B0 placement differs from A0 in $misses cells"
+}
+puts "eco: all [dict size $placed] cells as in A0"
+if {[net_terms $block] ne $terms_after} {
+    error "the connections changed during routing"
+}
+
+# revision B0 and its views
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+set ::clock_tree_built 1
+read_constraints
+write_sdc -no_timestamp $out_dir/6_final.sdc
+exec env ICC_BUILD=$out_dir $::env(PYTHON_EXE) flow/stream.py > $out_dir/logs/stream.log 2>@ stderr
+
+# slack on extracted parasitics, each corner extracted in a session of its own from the B0 DEF
+foreach corner {slow fast} {
+    exec env ICC_BUILD=$out_dir ICC_CORNER=$corner openroad -no_init -no_splash -exit \
+        -log $out_dir/logs/extract_$corner.log flow/extract.tcl >@ stdout 2>@ stderr
+    read_spef -corner $corner $out_dir/handoff/${design_name}_$corner.spef
+}
+foreach corner {slow fast} {
+    foreach check {setup hold} delay {-max -min} {
+        puts [format "eco: %s %s worst %.3f ns total %.3f ns" $corner $check \
+            [worst_slack -corner $corner $delay] [total_negative_slack -corner $corner $delay]]
+    }
+}
+set endpoints [list [$suppress_flop getName]/D [$skipped_flop getName]/D $flag_read_reg/D]
+foreach pin $coef_pins {
+    lappend endpoints $coef_macro/$pin
+}
+set endpoints [lmap pin $endpoints {db_name $pin}]
+report_checks -corner slow -path_delay max -to [get_pins $endpoints] -group_path_count 5 -format end
+report_checks -corner fast -path_delay min -to [get_pins $endpoints] -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set handle [open $out_dir/route_drc.rpt]
+puts "eco: [regexp -all {violation type} [read $handle]] routing violations"
+close $handle
+puts "eco: $antennas antenna violations"
+puts "stage b0 written"

@@ -77,7 +77,8 @@ proc buffer_by_region {port master fanout} {
             set buffer [odb::dbInst_create $block $cell $name]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            set leaf [odb::dbNet_create $block $name]
+            # a net named as an instance is misread in SPEF, where a node is net:index and a pin inst:pin
+            set leaf [odb::dbNet_create $block ${name}_net]
             foreach item $group {
                 set iterm [lindex $item 0]
                 set inst [$iterm getInst]

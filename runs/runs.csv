@@ -30,3 +30,8 @@ signoff_corridor80,6_final,-0.837,-43.02,-0.230,0,0,1271520
 make_signoff_clean,6_final,-0.837,-43.02,-0.230,0,0,1271520
 cts_gates_at_root,4_cts,0.043,0,0.028,,,
 eco_drivers_trial,6_final,-0.518,-24.22,0.025,,0,
+closure_place,5_place,-0.307,-2.850,,,,
+closure_cts,4_cts,-0.076,-0.076,0.059,,,1896468
+closure_grt,5_grt,-0.481,-10.873,0.052,0,,
+closure_route_signoff,6_route,-1.120,-41.29,-0.143,0,0,
+closure_eco_signoff,6_final,-0.529,-4.542,0.051,0,,

@@ -1,17 +1,21 @@
 Forkbeard-ICC integration notes
 ===============================
 
-``icc`` is delivered as a hard block of 2,381.28 x 1,489.32 um in IHP SG13G2
+``icc`` is delivered as a hard block of 2,395.20 x 1,496.88 um in IHP SG13G2
 for the return-channel receiver. Its signal pins lie on the west, north and
 east edges on Metal2 and Metal3, its supply pins are TopMetal1 straps, and
 TopMetal2 is left to the chip. The southwest corner is a keep-out for the
 ADC's sampling PLL. The port list and the behaviour at the ports are in the
 interface document, and the architecture in the specification.
 
-The views come from the routed database of the first routed pass (runs/, First
-routed pass and sign-off of the three-section design), which is not signed
-off. Each figure below names the run record or the make target that measured
-it. Figures marked (SRAM) rest on the kit's SRAM views, whose Liberty gives
+The outline above is the one fixed at RTL freeze. The pin positions, strap
+and feed-point counts, keep-out corner and view figures below were measured
+on the routed database of the first routed pass (runs/, First routed pass and
+sign-off of the three-section design), on the earlier outline of
+2,381.28 x 1,489.32 um, and are measured again with the next full run; the
+closure run's keep-out is 599.04 x 601.02 um (runs/, Closure run). Neither
+layout is signed off. Each figure below names the run record or the make
+target that measured it. Figures marked (SRAM) rest on the kit's SRAM views, whose Liberty gives
 the memories' timing, pin loads and power. The fast SRAM views are
 characterized at -55 C and the cell views at -40 C.
 

@@ -12,7 +12,8 @@ SRAM macros.
 ![Placement coloured by unit: engine blue, notch sections 0, 1 and 2 red, green and purple in the west column, bin unit cyan, residual unit ochre, register file brown, spares orange, the eight SRAMs grey and the PLL keep-out in the southwest corner](runs/placed_units.png)
 
 The picture is the placement of the closure run (runs/closure_run.rst,
-`scripts/layout_boxes.tcl` and `scripts/layout_picture.py`).
+`scripts/layout_boxes.tcl` and `scripts/layout_picture.py`); the routed
+layout of the same run is in runs/routed.png (`make routed-picture`).
 
 ## Status
 

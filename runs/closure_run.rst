@@ -169,6 +169,17 @@ with ``signoff/icc_feed.toml`` copied from the feed points that the grid stage w
 The rtl check proves every item on the layout; its only failure is the pending row of the earlier
 layout, which the run's copy of the pending list still held, and the row is removed.
 
+LVS and the drop, in the second and third parts::
+
+    PASS  lvs          13 of 13 items passed, 861 s
+    PASS  ir           2 of 2 items passed, 668 s
+            drop/VDD: 0.12492 % (at most 3), 1.5 mV at clkbuf_6_60__f_clk_south_regs (2218.32, 453.092)
+            drop/VSS: 0.070417 % (at most 3), 0.845 mV at clkbuf_0_u_fft.engine_clock (1695.12, 857.67)
+    figures: power_mw=108.38
+
+In the first part the drop check had stopped on a VSS source of the old outline (``power.sources:
+['TopMetal1', 46.98, 600.0] lies on no wire of VSS``).
+
 .. list-table::
    :header-rows: 1
 

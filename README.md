@@ -43,8 +43,8 @@ this flow.
 | antennas | clean | 0 nets | signoff antenna |
 | clock trees | skew 0.3 ns and insertion 3.0 ns for clk (specification) | clk insertion 2.369 to 2.914 ns, skew 0.544 ns at slow, 0.330 ns at typical; memory clock pins -0.126 to +0.127 ns from the mean; clock-pin slew at most 0.129 ns; hclk skew 0.015 ns | `make clocks` |
 | routing | Metal1 to Metal5, no overflow | 0 global-route overflow, 0 router violations | route and ECO stages, signoff routing |
-| DRC, LVS | clean | DRC 0 (route stage's database, 3 of 3 items, 4,131 s); LVS LVS_RESULT | signoff drc, lvs |
-| static IR drop | 3% per rail, fed at the TopMetal2 crossings | IR_RESULT | signoff ir, power |
+| DRC, LVS | clean | DRC 0 on the route stage's database (3 of 3 items, 4,131 s), not run on the ECO's; LVS 13 of 13 items on the final database | signoff drc, lvs |
+| static IR drop | 3% per rail, fed at the TopMetal2 crossings | 0.125% VDD (1.50 mV), 0.070% VSS (0.85 mV) at 108.38 mW with the bench workload's activity, fed at the 393 and 389 crossings of the fixed outline | signoff ir, power |
 | RTL to layout | proved | every item passes (112 of 19,175 compare points rest on 20,000 random cycles); equiv 6 of 6 | signoff rtl, equiv |
 | throughput | one frame per 1,024 cycles | 970 cycles (`frame_cycles`) | signoff bench |
 | sample-in to residual-out | 2,112 cycles | 1,285 cycles (`latency_cycles`) | signoff bench |

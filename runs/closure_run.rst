@@ -225,6 +225,12 @@ typical, over the 0.3 ns budget, with insertion within 3.0 ns and the memory clo
 from the mean. The skew trim delayed 1,125 sinks on extracted parasitics and left the spread wider than the
 tree stage's estimate; the early sinks sit on upper branches that the builder reached directly.
 
+The project's own checks on the final database (``make own-checks``) passed the floorplan check (11 of 11),
+the layout check, the scan shift through all eight chains (70,630 ns), the four-state reset simulation and the
+hand-off read-back (0 failed), and failed the clock budget and the two feed-point checks. The feed-point checks
+failed on the stale committed copy of the feed points; with the copy taken again, the check passed 6 of 6 and
+its fault case found the removed and the moved source.
+
 What was not done
 -----------------
 

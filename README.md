@@ -58,7 +58,7 @@ to S4, the RTL (registers held twice removed, so synthesis no longer merges
 registers the proof cannot pair; the rtl check passes on the layout), the bench with its S1, S2 and S4 runs, the
 constraints of both modes, the flow from synthesis to GDS with the timing ECO
 in the chain, hold at every corner, antennas, the scan_out output path,
-DRC and LVS, the power grid, and the hand-off views with their read-back.
+LVS and IR drop on the final database, DRC on the route stage's database, and the hand-off views with their read-back.
 
 Open (each with its row in `signoff/pending`):
 - Setup at slow, -0.529 ns on 30 endpoints in the engine's lane 1 (twiddle

@@ -172,6 +172,7 @@ layout, which the run's copy of the pending list still held, and the row is remo
 LVS and the drop, in the second and third parts::
 
     PASS  lvs          13 of 13 items passed, 861 s
+    PASS  faults       4 of 4 items passed, 599 s
     PASS  ir           2 of 2 items passed, 668 s
             drop/VDD: 0.12492 % (at most 3), 1.5 mV at clkbuf_6_60__f_clk_south_regs (2218.32, 453.092)
             drop/VSS: 0.070417 % (at most 3), 0.845 mV at clkbuf_0_u_fft.engine_clock (1695.12, 857.67)

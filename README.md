@@ -49,7 +49,7 @@ this flow.
 | throughput | one frame per 1,024 cycles | 970 cycles (`frame_cycles`) | signoff bench |
 | sample-in to residual-out | 2,112 cycles | 1,285 cycles (`latency_cycles`) | signoff bench |
 | bench, coverage, mutants | signoff | bench 16 of 16, coverage 3 of 3 (99.7% of lines, 98.9% of branches), mutants 2 of 2 (27 of 30, 17 of 20 in control logic); gate-level bench 24 of 24 | signoff (CI run of commit f493bce, 23.6 min) |
-| scan | eight chains, balanced by domain | 7 x 843 flops on clk, 84 on hclk, ending 28.5 to 56.4 um from their clk pins; shift simulation of the final netlist passes | own checks |
+| scan | eight chains, balanced by domain | 7 x 843 flops on clk, 84 on hclk, ending 28.5 to 56.4 um from their clk pins; shift simulation of the final netlist passes, and fails on swapped scan data (signoff faults 4 of 4) | own checks, signoff faults |
 | spares | 2% of cell area, a cluster per 100 um tile | 262 of 262 tiles, 3.59% | own floorplan check |
 | B0 metal-only revision | spare cells only, at most 30 gates, XOR clean | RTL, bench (16 of 16 on the B0 copy) and ECO stage built; on the earlier A0 layout 27 spare cells and a clean XOR, but setup missed by 4.91 ns on its two flops | runs/b0_eco_trial.rst |
 

@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/eco_b0_netlist.tcl
 source flow/eco_b0_match.tcl
+source flow/eco_b0_hops.tcl
 set_thread_count $threads
 if {[info exists ::env(ICC_B0_BUILD)]} {
     set out_dir $::env(ICC_B0_BUILD)
@@ -326,6 +327,10 @@ set spare_pool $spares_free
 # A late clock at a flop leaves its D path more time, so the choice reads each spare flop's clock latency.
 set ::clock_tree_built 1
 read_constraints
+# test_mode and scan_en are static in both sign-off modes, so paths from them are left out, as in the flow's
+# other stages; without this the stage's whole-design figures read the scan enable's tree against the
+# functional clock (-3.35 ns at u_ahb.req_wdata[30]_reg/SCE on the release layout).
+set_false_path -from [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 set flop_latency {}
 foreach inst [dict get $spare_pool sg13g2_sdfrbp_1] {
@@ -1061,9 +1066,20 @@ set_thread_count 4
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 
 # Antennas may be repaired in metal only, since a diode would be a new cell. Neither the tool's jumpers nor a
-# second route of the nets with Metal2 and Metal3 held back took a net off the list (runs/b0_timing.rst), so the
-# count is reported for sign-off.
+# second route of the nets with Metal2 and Metal3 held back took a net off the list (runs/b0_timing.rst). A net
+# over the ratio has its gate pins joined to it through Metal5 jumpers written into its guides
+# (flow/eco_b0_hops.tcl) and is routed again once; on the release layout that took three of five nets off the
+# list (runs/b0_antenna_jumpers.rst). A second round would find the same guides, so what remains is reported
+# for sign-off.
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+if {$antennas > 0} {
+    file copy -force $out_dir/antenna.rpt $out_dir/antenna_first_route.rpt
+    set antenna_nets [hop_report_nets $out_dir/antenna.rpt]
+    puts "eco: $antennas antenna nets after the first route: [join $antenna_nets {, }]"
+    puts "eco: [antenna_hops $block $antenna_nets] antenna jumpers written into the guides"
+    detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+}
 
 # no cell added, removed, moved, flipped or resized, fill included
 set misses 0

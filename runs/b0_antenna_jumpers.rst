@@ -84,4 +84,23 @@ In the stage
 
 The B0 stage (flow/eco_b0.tcl) now runs this repair once after its first detailed route, on the nets that
 check_antennas reports, and routes again; a second round would find the same guides, so what remains goes to
-sign-off.
+sign-off. Its first run, commit 2db076f on a copy of the release A0 database (``build/icc`` of the release
+run), on cores 12 to 14 with the stage's 4 threads, chose the same 25 spares as the release run and printed::
+
+    eco: 25 spare cells used, wires of 65 nets routed again
+    eco: 5 antenna nets after the first route: err_energy\[29\], spare_8_8_flop_scan, b0_above_2, b0__1_, b0_skipped_q_n
+    eco: 11 antenna jumpers written into the guides
+    [INFO DRT-0267] cpu time = 01:01:07, elapsed time = 00:20:49, memory = 6539.73 (MB), peak = 6703.46 (MB)
+    eco: all 225334 cells as in A0
+    eco: slow setup worst 0.062 ns total 0.000 ns
+    eco: slow hold worst 0.074 ns total 0.000 ns
+    eco: fast setup worst 1.709 ns total 0.000 ns
+    eco: fast hold worst 0.049 ns total 0.000 ns
+    eco: 0 routing violations
+    eco: 2 antenna violations
+
+The two nets and ratios equal the trial's: ``spare_8_8_flop_scan`` at ``spare_8_4_nand2_0/B`` (245.25 on
+Metal4) and ``b0_skipped_q_n`` at ``spare_6_8_nor2_0/A`` (290.66 on Metal4). The setup and hold figures are
+the whole design's on the stage's own extraction, now with paths from ``test_mode`` and ``scan_en`` left out
+as in the flow's other stages; the release run's stage, which timed them against the functional clock,
+printed ``slow setup worst -3.349 ns`` for the scan enable's tree at ``u_ahb.req_wdata[30]_reg/SCE``.

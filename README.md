@@ -20,48 +20,49 @@ run is in runs/routed.png (`scripts/gds_picture.py`).
 
 ## Status
 
-Neither revision is signed off. The sign-off command gives SIGNOFF PASS for
-A0 (30 checks passed, runs/release_1_0.rst), but the project's clock report
-fails A0's clk skew budget, so `make signoff` fails. B0 has five antenna nets,
-and no single run judged it over every check.
+Neither revision is signed off. `make signoff`, run once without a break from
+an empty build folder and an empty `HOME` on commit d907e51
+(runs/release_1_0_repeat.rst), rebuilt A0 to the same layout as release 1.0
+and gave SIGNOFF PASS for A0 (30 checks, DRC included), but the project's
+clock report fails A0's clk skew budget, so the make fails. B0 keeps antenna nets over the ratio
+that metal alone has not mended: five in that run's B0, two with the antenna
+jumpers of commit 2db076f (runs/b0_antenna_jumpers.rst).
 
-Release 1.0 is commit 940976f, and its figures come from the `make signoff` run
-recorded in runs/release_1_0.rst. That run started from an empty build
-folder and an empty `HOME` on a clone of commit 1cd588d, built synthesis to the
-route with it, and ran the ECO stage and everything after it with the flow of
-commit 206095d, whose inputs to the stages before the ECO are those of 1cd588d.
-The tree of the run then took commits that change only B0's stage, documents,
-records and `signoff/pending`, the last of them before B0's stage began being
-a157dde. B0's sign-off in the same run was cut to the checks that fit the
-session (all but DRC, coverage, mutants, crossings, power, IR drop and faults).
+Release 1.0 is commit 940976f (runs/release_1_0.rst, a run that was stopped
+twice). Commit d907e51 differs from it only in the README and the records, and
+its uninterrupted run is the source of A0's figures below. B0's figures come
+from the B0 stage of commit 2db076f, run on a copy of the release run's A0
+database, which is the same layout (runs/release_1_0_repeat.rst).
 
 | target | limit | A0 | B0 | run |
 | --- | --- | --- | --- | --- |
 | outline | 1.6 to 1 at 53% starting utilization, die_area_um2 at most 3,600,000 | 2,395.20 x 1,496.88 um (3,585,327 um2), fixed at RTL freeze; 52.05% at the floorplan | as A0 (frozen 7 of 7) | own floorplan check, signoff frozen |
 | size | 80,000 logic cells | 79,659 (73,936 gates, 5,723 flops) | resynthesized B0 RTL, size 2 of 2 | signoff size |
 | keep-out | southwest, one tenth of the area, no cells or metal | 599.04 x 601.02 um, 10.0% of the die; empty | as A0 | own floorplan and layout checks |
-| setup, func and shift, every corner | 7.142 ns (140 MHz), 40 ns in shift | met; worst +0.119 ns, func at slow 1.08 V 125 C | met; patch endpoints +0.06 ns at worst (STATUS bit 11 read data) | signoff slack (39 of 39 items each) |
-| hold, func and shift, every corner | 0 | met; worst +0.048 ns at fast | met; patch endpoints +0.90 ns at worst | signoff slack |
-| electrical rules | Liberty and SDC slew, capacitance, fanout | 19 of 19 items | no pin over a limit | signoff electrical |
-| antennas | clean | 0 nets | 5 nets over the ratio (repair by metal only) | signoff antenna |
+| setup, func and shift, every corner | 7.142 ns (140 MHz), 40 ns in shift | met; worst +0.119 ns, func at slow 1.08 V 125 C | met; worst +0.062 ns at slow (STATUS bit 11 read data) | signoff slack (39 of 39 items each) |
+| hold, func and shift, every corner | 0 | met; worst +0.048 ns at fast | met; worst +0.049 ns at fast | signoff slack |
+| electrical rules | Liberty and SDC slew, capacitance, fanout | 19 of 19 items | 19 of 19 items | signoff electrical |
+| antennas | clean | 0 nets | 2 nets over the ratio after metal-only jumpers took 3 of 5 (`spare_8_8_flop_scan` 245.25 and `b0_skipped_q_n` 290.66 against 200, on Metal4) | signoff antenna, runs/b0_antenna_jumpers.rst |
 | clock trees | skew 0.3 ns and insertion 3.0 ns for clk (specification) | clk insertion 2.367 to 2.914 ns and skew 0.546 ns at slow, 0.331 ns at typical, 0.212 ns at fast; memory clock pins -0.125 to +0.130 ns from the mean; clock-pin slew at most 0.129 ns; hclk skew 0.015 ns | A0's tree (frozen clock_tree) | `make clocks`, signoff clocks |
 | routing | Metal1 to Metal5, no overflow | 0 global-route overflow, 0 router violations; routing 6 of 6 | 0 router violations; routing 6 of 6 | route, ECO and B0 stages, signoff routing |
-| DRC, LVS | clean | DRC 3 of 3; LVS 13 of 13 | LVS 13 of 13; DRC not run on this layout (3 of 3 on the closure layout) | signoff drc, lvs |
-| static IR drop | 3% per rail, fed at the TopMetal2 crossings | ir 2 of 2 at 108.41 mW with the bench workload's activity | not run | signoff ir, power |
-| RTL to layout | proved | rtl 7 of 7, equiv 6 of 6, gate-level bench 24 of 24 | equiv passes its items, rtl 7 of 7, gate-level bench 24 of 24 | signoff rtl, equiv, gatesim |
+| DRC, LVS | clean | DRC 3 of 3; LVS 13 of 13 | LVS 13 of 13; DRC not yet ended on this layout (3 of 3 on the closure layout) | signoff drc, lvs |
+| static IR drop | 3% per rail, fed at the TopMetal2 crossings | ir 2 of 2 at 108.41 mW with the bench workload's activity | ir 2 of 2, power 4 of 4 | signoff ir, power |
+| RTL to layout | proved | rtl 7 of 7, equiv 6 of 6, gate-level bench 24 of 24 | equiv 6 of 6, rtl 7 of 7, gate-level bench 24 of 24 | signoff rtl, equiv, gatesim |
 | throughput | one frame per 1,024 cycles | 970 cycles (`frame_cycles`) | 970 cycles | signoff bench |
 | sample-in to residual-out | 2,112 cycles | 1,285 cycles (`latency_cycles`) | 1,285 cycles | signoff bench |
-| bench, coverage, mutants | signoff | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 | B0 bench 16 of 16 (design 14 of 14) | signoff |
+| bench, coverage, mutants | signoff | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 | B0 bench 16 of 16, coverage 3 of 3, mutants not yet ended | signoff |
 | scan | eight chains, balanced by domain | 7 x 843 flops on clk, 84 on hclk; shift simulation of the final netlist passes (70,630 ns), reset simulation passes | the three used spare flops stay on their chains | own checks |
 | spares and B0 | 2% of cell area, a cluster per 100 um tile; B0 on spares only, at most 30 gates, XOR clean | 262 of 262 tiles, 3.63% of the cell area | 25 used (22 gates, 3 flops); no cell added or moved; XOR clean on Activ, GatPoly, Cont, pSD and NWell, and fails on a copy with one cell moved | own checks, `make b0-checks`, signoff frozen |
 
 Closed: the specification and reference model with the review findings S1
 to S4, the RTL, the bench with its S1, S2 and S4 runs, the constraints of both
-modes, the flow from synthesis to GDS with the timing ECO in the chain, and for
-A0 every check of the sign-off command (SIGNOFF PASS icc). For B0: its RTL and bench,
+modes, the flow from synthesis to GDS with the timing ECO in the chain, one
+uninterrupted `make signoff` from an empty build folder, and for A0 every
+check of the sign-off command (SIGNOFF PASS icc). For B0: its RTL and bench,
 the metal-only stage with a registered comparison (25 spare cells, no cell
-added or moved, frozen 7 of 7), setup and hold, its electrical rules, equiv,
-rtl, the gate-level bench, routing, LVS, its hand-off views, the spare count
+added or moved, frozen 7 of 7) and antenna jumpers in metal, setup and hold,
+its electrical rules, equiv, rtl, the gate-level bench, routing, LVS,
+crossings, coverage, power and IR drop, its hand-off views, the spare count
 and the layer XOR.
 
 Open (each with its row in `signoff/pending`):
@@ -71,11 +72,13 @@ Open (each with its row in `signoff/pending`):
   with branch balancing (0.489 ns at the tree stage), and delay buffers on
   early sinks in the ECO (0.546 ns after routing). The spread after routing
   comes from sinks on upper branches that the tree builder reached early.
-- B0's antennas: five nets over the ratio after its reroute, which metal alone
-  did not mend (worst `err_energy[29]` at 331.87 against 200).
-- B0's DRC, coverage, mutants, crossings, power, IR drop and faults were not
-  run on the release layout (on the closure layout B0 passed DRC, LVS,
-  crossings, coverage, power and IR drop, runs/b0_signoff.rst).
+- B0's antennas: two nets over the ratio after its reroute and the metal-only
+  jumpers (`b0_skipped_q_n` at 290.66 and `spare_8_8_flop_scan` at 245.25
+  against 200, both at gate pins whose run leaves along a column, where the
+  router crossed the gap that the jumper guides left). Three attempts are
+  recorded (runs/b0_antenna_jumpers.rst, runs/b0_timing.rst).
+- B0's DRC, mutants and faults with the jumpers had not ended when these
+  figures were written (B0 passed DRC 3 of 3 on the closure layout).
 
 ## Use
 

@@ -203,6 +203,14 @@ cell               spare  function
 ``scripts/count_spares_used.py`` counts them against the limit of 30, and
 ``scripts/xor_layers.py`` compares every layer below Metal1 with A0.
 
+B0 repairs antennas in metal only. After its first route, the stage writes
+Metal5 jumpers into the global-route guides of each net over the ratio and
+routes those nets again (``flow/eco_b0_hops.tcl``). On the release layout
+that took three of five nets off the list; two remain over the ratio on
+Metal4 (``spare_8_8_flop_scan`` at 245.25 and ``b0_skipped_q_n`` at 290.66
+against 200), so B0 is not signed off (runs/, Revision B0: antenna jumpers in
+the guides).
+
 Hand-off views
 --------------
 

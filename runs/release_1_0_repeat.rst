@@ -181,4 +181,55 @@ b0-handoff`` and ``signoff run signoff/icc_b0.toml`` from a clone of 2db076f wit
     B0 checks: 4 passed, 0 failed
     hand-off read-back: 0 failed
 
-The sign-off of this B0 was still running when this part of the record was written.
+Its sign-off, the whole command on three cores beside the run's own sign-offs, ended in 2 h 10 min::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 53 s
+    PASS  structure    7 of 7 items passed, 97 s
+    PASS  crossings    9 of 9 items passed, 201 s
+    OPEN  antenna      0 of 1 items passed, 231 s
+            fail nets: 2 nets break an antenna rule: spare_8_8_flop_scan on Metal4 at spare_8_4_nand2_0/B (ratio
+            245.25, at most 200.00), b0_skipped_q_n on Metal4 at spare_6_8_nor2_0/A (ratio 290.66, at most 200.00)
+    PASS  placement    3 of 3 items passed, 234 s
+    PASS  grid         7 of 7 items passed, 557 s
+    PASS  frozen       7 of 7 items passed, 968 s
+    PASS  electrical   19 of 19 items passed, 1093 s
+    PASS  parasitics   3 of 3 items passed, 1099 s
+    PASS  slack        39 of 39 items passed, 1101 s
+    PASS  corners      12 of 12 items passed, 1103 s
+    PASS  equiv        6 of 6 items passed, 1586 s
+    PASS  lvs          13 of 13 items passed, 1604 s
+    PASS  power        4 of 4 items passed, 2165 s
+    PASS  coverage     3 of 3 items passed, 2175 s
+    PASS  rtl          7 of 7 items passed, 2516 s
+    PASS  exceptions   3 of 3 items passed, 2585 s
+    PASS  constrained  19 of 19 items passed, 2586 s
+    PASS  clocks       16 of 16 items passed, 2586 s
+    PASS  sdc          23 of 23 items passed, 2586 s
+    PASS  ir           2 of 2 items passed, 5474 s
+    PASS  routing      6 of 6 items passed, 5829 s
+    PASS  bench        16 of 16 items passed, 6085 s
+    PASS  macros       19 of 19 items passed, 6845 s
+    PASS  gatesim      24 of 24 items passed, 7302 s
+    PASS  drc          3 of 3 items passed, 7528 s
+    PASS  mutants      2 of 2 items passed, 7817 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       11 of 12 items passed, 0 s
+            fail listed: 5 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints,
+            exceptions, max_delays_ns, power_mw, timed_endpoints
+    figures: bench_latency_cycles=1285 bench_frame_cycles=970 synth_cells=80571 die_area_um2=3.5853e+06
+    core_area_um2=3.5013e+06 cell_area_um2=1.2941e+06 wire_length_um=4.8875e+06 power_mw=108.42 period_ns=7.142
+    setup_slack_ns=0.062255 hold_slack_ns=0.048979 timed_endpoints=35583 exceptions=16 excepted_endpoints=12022
+    max_delays_ns=7
+    SIGNOFF FAIL icc_b0 (not signed off): 28 passed; failed: record; open: antenna; not applicable: lock,
+    rebuilt, levels, faults
+
+This is the first run of every check of the command on one B0 database. Beyond the antenna item, which is
+open under its pending row, it failed the record check alone: the file ``runs/signoff.csv`` held B0's figures
+only from the release run's partial runs, which had not measured power and the constraint counts. Those five
+figures were then written by ``--record`` from a run of power, constrained, exceptions and sdc on the same
+database (below), so the next whole run can compare them. ``faults`` is not applicable because
+``signoff/icc_b0.toml`` lists no fault case of its own; A0's four fault cases ran in A0's sign-off. The
+antenna row's reason printed here is the pending file of commit 2db076f, written before this stage ran.

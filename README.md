@@ -26,7 +26,8 @@ an empty build folder and an empty `HOME` on commit d907e51
 and gave SIGNOFF PASS for A0 (30 checks, DRC included), but the project's
 clock report fails A0's clk skew budget, so the make fails. B0 keeps antenna nets over the ratio
 that metal alone has not mended: five in that run's B0, two with the antenna
-jumpers of commit 2db076f (runs/b0_antenna_jumpers.rst).
+jumpers of commit 2db076f (runs/b0_antenna_jumpers.rst), whose sign-off passed
+every other check but the record of its figures.
 
 Release 1.0 is commit 940976f (runs/release_1_0.rst, a run that was stopped
 twice). Commit d907e51 differs from it only in the README and the records, and
@@ -45,12 +46,12 @@ database, which is the same layout (runs/release_1_0_repeat.rst).
 | antennas | clean | 0 nets | 2 nets over the ratio after metal-only jumpers took 3 of 5 (`spare_8_8_flop_scan` 245.25 and `b0_skipped_q_n` 290.66 against 200, on Metal4) | signoff antenna, runs/b0_antenna_jumpers.rst |
 | clock trees | skew 0.3 ns and insertion 3.0 ns for clk (specification) | clk insertion 2.367 to 2.914 ns and skew 0.546 ns at slow, 0.331 ns at typical, 0.212 ns at fast; memory clock pins -0.125 to +0.130 ns from the mean; clock-pin slew at most 0.129 ns; hclk skew 0.015 ns | A0's tree (frozen clock_tree) | `make clocks`, signoff clocks |
 | routing | Metal1 to Metal5, no overflow | 0 global-route overflow, 0 router violations; routing 6 of 6 | 0 router violations; routing 6 of 6 | route, ECO and B0 stages, signoff routing |
-| DRC, LVS | clean | DRC 3 of 3; LVS 13 of 13 | LVS 13 of 13; DRC not yet ended on this layout (3 of 3 on the closure layout) | signoff drc, lvs |
+| DRC, LVS | clean | DRC 3 of 3; LVS 13 of 13 | LVS 13 of 13; DRC 3 of 3 | signoff drc, lvs |
 | static IR drop | 3% per rail, fed at the TopMetal2 crossings | ir 2 of 2 at 108.41 mW with the bench workload's activity | ir 2 of 2, power 4 of 4 | signoff ir, power |
 | RTL to layout | proved | rtl 7 of 7, equiv 6 of 6, gate-level bench 24 of 24 | equiv 6 of 6, rtl 7 of 7, gate-level bench 24 of 24 | signoff rtl, equiv, gatesim |
 | throughput | one frame per 1,024 cycles | 970 cycles (`frame_cycles`) | 970 cycles | signoff bench |
 | sample-in to residual-out | 2,112 cycles | 1,285 cycles (`latency_cycles`) | 1,285 cycles | signoff bench |
-| bench, coverage, mutants | signoff | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 | B0 bench 16 of 16, coverage 3 of 3, mutants not yet ended | signoff |
+| bench, coverage, mutants | signoff | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 | B0 bench 16 of 16, coverage 3 of 3, mutants 2 of 2 | signoff |
 | scan | eight chains, balanced by domain | 7 x 843 flops on clk, 84 on hclk; shift simulation of the final netlist passes (70,630 ns), reset simulation passes | the three used spare flops stay on their chains | own checks |
 | spares and B0 | 2% of cell area, a cluster per 100 um tile; B0 on spares only, at most 30 gates, XOR clean | 262 of 262 tiles, 3.63% of the cell area | 25 used (22 gates, 3 flops); no cell added or moved; XOR clean on Activ, GatPoly, Cont, pSD and NWell, and fails on a copy with one cell moved | own checks, `make b0-checks`, signoff frozen |
 
@@ -61,8 +62,8 @@ uninterrupted `make signoff` from an empty build folder, and for A0 every
 check of the sign-off command (SIGNOFF PASS icc). For B0: its RTL and bench,
 the metal-only stage with a registered comparison (25 spare cells, no cell
 added or moved, frozen 7 of 7) and antenna jumpers in metal, setup and hold,
-its electrical rules, equiv, rtl, the gate-level bench, routing, LVS,
-crossings, coverage, power and IR drop, its hand-off views, the spare count
+its electrical rules, equiv, rtl, the gate-level bench, routing, DRC, LVS,
+crossings, coverage, mutants, power and IR drop, its hand-off views, the spare count
 and the layer XOR.
 
 Open (each with its row in `signoff/pending`):
@@ -77,8 +78,11 @@ Open (each with its row in `signoff/pending`):
   against 200, both at gate pins whose run leaves along a column, where the
   router crossed the gap that the jumper guides left). Three attempts are
   recorded (runs/b0_antenna_jumpers.rst, runs/b0_timing.rst).
-- B0's DRC, mutants and faults with the jumpers had not ended when these
-  figures were written (B0 passed DRC 3 of 3 on the closure layout).
+- B0's first run of every check on one database (the stage with the jumpers)
+  ended SIGNOFF FAIL: 28 checks passed, DRC 3 of 3 among them, antenna open,
+  and the record check failed because `runs/signoff.csv` lacked five of B0's
+  figures (power and the constraint counts), which a following `--record` run
+  wrote. B0 lists no fault case of its own (faults not applicable).
 
 ## Use
 

@@ -38,7 +38,7 @@ release.
    * - A0's own checks (7 of 8), beside B0's stage, checks and views
      - 19:11
      - 10 min
-   * - A0's sign-off, beside B0's sign-off
+   * - A0's sign-off, beside B0's sign-off (B0's stopped at 20:24, out of memory)
      - 20:58
      - 1 h 47 min
 
@@ -153,9 +153,41 @@ B0's stage of commit d907e51 ran beside A0's checks and printed the release run'
 
 The stage's ``slow setup worst -3.349 ns`` times the scan enable's tree against the functional clock, since
 that stage left paths from ``test_mode`` and ``scan_en`` in; the flow's other stages leave them out, and
-sign-off's modes hold both inputs. The stage now leaves them out as well (commit 2db076f).
+sign-off's modes hold both inputs. The stage now leaves them out as well (commit 2db076f). Its views were
+read back with ``hand-off read-back: 0 failed``.
 
-The sign-off of this B0 was still running when this part of the record was written.
+B0's sign-off in this run did not end. At 20:24 the kernel's out-of-memory killer stopped its ``signoff``
+process (9.4 GB resident), while A0's DRC and the separate sign-off of B0 with jumpers (below, on cores 12 to
+14) shared the machine's 47 GB; the make then ended with ``make: *** [Makefile:170: signoff] Error 1`` once
+A0's sign-off had finished. Its log (``build/icc/logs/signoff_b0.log``) holds the checks that had ended::
+
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  bench        16 of 16 items passed, 91 s
+    PASS  placement    3 of 3 items passed, 164 s
+    PASS  structure    7 of 7 items passed, 198 s
+    PASS  grid         7 of 7 items passed, 260 s
+    OPEN  antenna      0 of 1 items passed, 312 s
+    PASS  crossings    9 of 9 items passed, 357 s
+    PASS  coverage     3 of 3 items passed, 415 s
+    PASS  parasitics   3 of 3 items passed, 463 s
+    PASS  electrical   19 of 19 items passed, 464 s
+    PASS  slack        39 of 39 items passed, 475 s
+    PASS  corners      12 of 12 items passed, 485 s
+    PASS  macros       19 of 19 items passed, 545 s
+    PASS  equiv        6 of 6 items passed, 548 s
+    PASS  mutants      2 of 2 items passed, 718 s
+    PASS  exceptions   3 of 3 items passed, 793 s
+    PASS  gatesim      24 of 24 items passed, 804 s
+    PASS  clocks       16 of 16 items passed, 805 s
+    PASS  constrained  19 of 19 items passed, 805 s
+    PASS  sdc          23 of 23 items passed, 807 s
+    PASS  frozen       7 of 7 items passed, 846 s
+    PASS  power        4 of 4 items passed, 934 s
+    Killed
+
+Not ended in it: routing, rtl, ir, lvs, drc, goals and record. This B0 has five antenna nets and is replaced by
+the B0 with jumpers below; a whole ``make signoff`` should not share the machine with another sign-off.
 
 Revision B0 with antenna jumpers
 --------------------------------
@@ -230,6 +262,9 @@ This is the first run of every check of the command on one B0 database. Beyond t
 open under its pending row, it failed the record check alone: the file ``runs/signoff.csv`` held B0's figures
 only from the release run's partial runs, which had not measured power and the constraint counts. Those five
 figures were then written by ``--record`` from a run of power, constrained, exceptions and sdc on the same
-database (below), so the next whole run can compare them. ``faults`` is not applicable because
+database, so the next whole run can compare them::
+
+    N/A   record       5 figures were written to runs/signoff.csv, not compared
+    figures: power_mw=108.42 timed_endpoints=35583 exceptions=16 excepted_endpoints=12022 max_delays_ns=7 ``faults`` is not applicable because
 ``signoff/icc_b0.toml`` lists no fault case of its own; A0's four fault cases ran in A0's sign-off. The
 antenna row's reason printed here is the pending file of commit 2db076f, written before this stage ran.

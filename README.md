@@ -24,7 +24,9 @@ Neither revision is signed off. `make signoff`, run once without a break from
 an empty build folder and an empty `HOME` on commit d907e51
 (runs/release_1_0_repeat.rst), rebuilt A0 to the same layout as release 1.0
 and gave SIGNOFF PASS for A0 (30 checks, DRC included), but the project's
-clock report fails A0's clk skew budget, so the make fails. B0 keeps antenna nets over the ratio
+clock report fails A0's clk skew budget, so the make fails. Its B0 sign-off
+was stopped by the out-of-memory killer while another B0 sign-off shared the
+machine, after 22 checks had passed and antenna was open. B0 keeps antenna nets over the ratio
 that metal alone has not mended: five in that run's B0, two with the antenna
 jumpers of commit 2db076f (runs/b0_antenna_jumpers.rst), whose sign-off passed
 every other check but the record of its figures.

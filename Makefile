@@ -163,19 +163,26 @@ own-checks: gds views handoff
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Both revisions once A0's final database and views exist: A0's own checks and sign-off, and beside them B0's
-# ECO, checks, views and sign-off. Each step runs whatever the ones before it found, each revision's lines go to
-# its own log, and make fails if any step fails.
-signoff: gds views handoff
+# Both revisions once A0's final database and layout exist. A0's branch writes its views, then runs its own checks
+# and sign-off; beside it B0's branch runs the ECO on A0's final database, then B0's sign-off beside B0's checks
+# and views, since the sign-off reads neither. The critical path is A0's flow, B0's ECO and B0's sign-off. Each
+# step runs whatever the ones before it found, each revision's lines go to its own log, and make fails if any step
+# fails.
+signoff: $(BUILD)/6_final.gds
 	@( status=0; \
+	  $(MAKE) --no-print-directory gds views handoff || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(SIGNOFF) run signoff/icc.toml || status=1; \
 	  exit $$status ) > $(LOGS)/signoff_a0.log 2>&1 & a0=$$!; \
 	( status=0; \
 	  $(MAKE) --no-print-directory b0 || status=1; \
-	  $(MAKE) --no-print-directory b0-checks || status=1; \
-	  $(MAKE) --no-print-directory b0-handoff || status=1; \
+	  ( status=0; \
+	    $(MAKE) --no-print-directory b0-checks || status=1; \
+	    $(MAKE) --no-print-directory b0-handoff || status=1; \
+	    exit $$status ) > $(LOGS)/b0_checks.log 2>&1 & checks=$$!; \
 	  $(SIGNOFF) run signoff/icc_b0.toml || status=1; \
+	  wait $$checks || status=1; \
+	  cat $(LOGS)/b0_checks.log; \
 	  exit $$status ) > $(LOGS)/signoff_b0.log 2>&1 & b0=$$!; \
 	status=0; \
 	wait $$a0 || status=1; \

@@ -1062,7 +1062,9 @@ puts "eco: $gates spare cells used, wires of [llength $touched] nets routed agai
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out_dir/6_final.v
 global_route -end_incremental -congestion_report_file $out_dir/congestion_b0.rpt
 
-set_thread_count 4
+# The ECO lies on the critical path of make signoff (A0's flow, this stage, B0's sign-off), so it routes with the
+# flow's thread count like every other stage.
+set_thread_count $threads
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 
 # Antennas may be repaired in metal only, since a diode would be a new cell. Neither the tool's jumpers nor a

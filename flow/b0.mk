@@ -7,7 +7,7 @@ B0_SOURCES := $(B0_BUILD)/src
 
 inputs_b0_sources := eco/apply.sh eco/b0_rtl.patch eco/b0_model.diff eco/b0_bench.patch design.json $(RTL)
 inputs_b0_synth := flow/synth.tcl flow/abc_delay.script $(CONFIG)
-inputs_b0_eco := flow/eco_b0.tcl flow/eco_b0_netlist.tcl flow/eco_b0_match.tcl flow/eco_b0_hops.tcl flow/stream.py flow/extract.tcl \
+inputs_b0_eco := flow/eco_b0.tcl flow/eco_b0_netlist.tcl flow/eco_b0_match.tcl flow/eco_b0_hops.tcl flow/eco_b0_loads.tcl flow/stream.py flow/extract.tcl \
 	$(CONFIG) constraints/icc_func.sdc
 
 b0: $(B0_BUILD)/synth.v $(B0_BUILD)/6_final.gds

@@ -2,6 +2,7 @@ source flow/config.tcl
 source flow/eco_b0_netlist.tcl
 source flow/eco_b0_match.tcl
 source flow/eco_b0_hops.tcl
+source flow/eco_b0_loads.tcl
 set_thread_count $threads
 if {[info exists ::env(ICC_B0_BUILD)]} {
     set out_dir $::env(ICC_B0_BUILD)
@@ -1071,14 +1072,49 @@ detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 # second route of the nets with Metal2 and Metal3 held back took a net off the list (runs/b0_timing.rst). A net
 # over the ratio has its gate pins joined to it through Metal5 jumpers written into its guides
 # (flow/eco_b0_hops.tcl) and is routed again once; on the release layout that took three of five nets off the
-# list (runs/b0_antenna_jumpers.rst). A second round would find the same guides, so what remains is reported
-# for sign-off.
+# list (runs/b0_antenna_jumpers.rst). A second round of jumpers would find the same guides. A pin still over
+# the ratio then gets antenna loads (flow/eco_b0_loads.tcl): free spare gates of its cluster, within 20 um,
+# with every input on its net, until the ratio estimated with the pin's own gate area is at most 60% of the
+# limit. Each load counts against the limit of spare cells, and the changed nets are routed again once; what
+# remains is reported for sign-off.
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+set loads {}
 if {$antennas > 0} {
     file copy -force $out_dir/antenna.rpt $out_dir/antenna_first_route.rpt
     set antenna_nets [hop_report_nets $out_dir/antenna.rpt]
     puts "eco: $antennas antenna nets after the first route: [join $antenna_nets {, }]"
     puts "eco: [antenna_hops $block $antenna_nets] antenna jumpers written into the guides"
+    detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+}
+if {$antennas > 0} {
+    file copy -force $out_dir/antenna.rpt $out_dir/antenna_jumpers.rpt
+    set terms_jumpers [net_terms $block]
+    global_route -start_incremental
+    set loads [antenna_loads $block [load_report_pins $out_dir/antenna.rpt] [load_gate_areas $cell_lef] 20 0.6 \
+        [expr {$spare_limit - $gates}]]
+    set handle [open $out_dir/spares_used.rpt a]
+    foreach load $loads {
+        lassign $load net_name pin load_name ratio estimate
+        puts "eco: antenna load $load_name on $net_name beside $pin, ratio $ratio estimated to $estimate"
+        set load_inst [$block findInst $load_name]
+        puts $handle "$load_name [[$load_inst getMaster] getName] antenna load on $net_name"
+    }
+    close $handle
+    set terms_after [net_terms $block]
+    set reloaded 0
+    dict for {name terms} $terms_after {
+        if {[dict get $terms_jumpers $name] ne $terms} {
+            incr reloaded
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    puts "eco: [llength $loads] antenna loads, [expr {$gates + [llength $loads]}] spare cells used in all,\
+ wires of $reloaded nets routed again"
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_loads.rpt
     detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
     set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 }
@@ -1111,6 +1147,14 @@ if {[net_terms $block] ne $terms_after} {
 write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def
 write_sdc -no_timestamp $out_dir/6_final.sdc
+# the loads changed connections after the netlist was written, which is then written again in a session of its own
+if {[llength $loads]} {
+    set handle [open $work_dir/netlist.tcl w]
+    puts $handle "read_db $out_dir/6_final.odb"
+    puts $handle "write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out_dir/6_final.v"
+    close $handle
+    exec openroad -no_init -no_splash -exit -log $out_dir/logs/netlist_b0.log $work_dir/netlist.tcl >@ stdout 2>@ stderr
+}
 exec env ICC_BUILD=$out_dir $::env(PYTHON_EXE) flow/stream.py > $out_dir/logs/stream.log 2>@ stderr
 
 # slack on extracted parasitics, each corner extracted in a session of its own from the B0 DEF

@@ -104,8 +104,9 @@ Open (each with its row in `signoff/pending`):
 
 `build/` is a working folder and is never committed; `make` rebuilds every
 result from the committed files. Each stage reruns only when the content of
-its committed inputs changes. The flow pins 8 threads (the B0 stage routes on
-4), so runs repeat exactly.
+its committed inputs changes. The flow pins 8 threads, the B0 stage's routing
+included, so runs repeat exactly (B0's stage gave the same DEF and netlist on
+4 and 8 routing threads).
 
 ## Tools
 

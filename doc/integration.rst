@@ -198,18 +198,27 @@ cell               spare  function
 ``a21oi_1``,
 ``nor2_1``,
 ``or2_1``
+``nor2_1``,        2      antenna loads (inputs on the net, output
+``and2_1``                open), from commit 2a8f1f6 on
 =================  =====  ==========================================
 
 ``scripts/count_spares_used.py`` counts them against the limit of 30, and
 ``scripts/xor_layers.py`` compares every layer below Metal1 with A0.
 
-B0 repairs antennas in metal only. After its first route, the stage writes
-Metal5 jumpers into the global-route guides of each net over the ratio and
-routes those nets again (``flow/eco_b0_hops.tcl``). On the release layout
-that took three of five nets off the list; two remain over the ratio on
-Metal4 (``spare_8_8_flop_scan`` at 245.25 and ``b0_skipped_q_n`` at 290.66
-against 200), so B0 is not signed off (runs/, Revision B0: antenna jumpers in
-the guides).
+B0 repairs antennas without a new cell. After its first route, the stage
+writes Metal5 jumpers into the global-route guides of each net over the ratio
+and routes those nets again (``flow/eco_b0_hops.tcl``). On the release layout
+that took three of five nets off the list. A pin still over the ratio then
+gets an antenna load (``flow/eco_b0_loads.tcl``): a free spare gate of its
+cluster, within 20 um, with every input on the pin's net and its output open,
+which adds gate area to the pin's part of the net and changes no function. On
+the release layout the loads ``spare_8_4_nor2_0`` on ``spare_8_8_flop_scan``
+and ``spare_6_8_and2_0`` on ``b0_skipped_q_n`` took the last two nets from
+245.25 and 290.66 to 9.48 and 12.51 against 200 (runs/, Revision B0: antenna
+loads on free spare gates). The loads count as used spares: B0 then uses 27 of
+the 30 allowed, so three spare cells of the limit remain for a later
+revision, and the clusters ``spare_8_4`` and ``spare_6_8`` each keep fewer free
+gates.
 
 Hand-off views
 --------------

@@ -31,8 +31,8 @@ limit; each load counts against the limit of 30 spare cells; the changed nets (t
 clusters' tie-low nets) are routed again from an incremental global route; the netlist is written again from
 the final database in a session of its own.
 
-The stage (commit after e041653, on a copy of the release run's A0 database, 8 threads on 4 cores, 96
-minutes) printed::
+The stage of commit 2a8f1f6 (run before it was committed, from commit e041653 with the change applied, on a
+copy of the release run's A0 database, 8 threads on 4 cores, 96 minutes) printed::
 
     eco: 11 antenna jumpers written into the guides
     eco: antenna load spare_8_4_nor2_0 on spare_8_8_flop_scan beside spare_8_4_nand2_0/B, ratio 245.25 estimated to 81.75
@@ -78,3 +78,31 @@ Checks of the stage
 two loads listed with their inputs only (``used spare_6_8_and2_0 sg13g2_and2_1 A B``), the spare limit's fault
 case failed as it must, the XOR of Activ, GatPoly, Cont, pSD and NWell found 0 differences, and its fault case
 with one moved cell failed.
+
+Sign-off
+--------
+
+``signoff run signoff/icc_b0.toml -j 4`` on that stage's B0 (cores 11 to 14, 00:57 to 02:20, 1 h 22 min),
+with the pending row for B0's antennas taken out of the run's copy of ``signoff/pending``, ended::
+
+    PASS  antenna      1 of 1 items passed, 358 s
+    PASS  frozen       7 of 7 items passed, 881 s
+    PASS  equiv        6 of 6 items passed, 1121 s
+    PASS  rtl          7 of 7 items passed, 1736 s
+    PASS  lvs          13 of 13 items passed, 2062 s
+    PASS  routing      6 of 6 items passed, 2234 s
+    PASS  drc          3 of 3 items passed, 4690 s
+    PASS  mutants      2 of 2 items passed, 4925 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_latency_cycles=1285 bench_frame_cycles=970 synth_cells=80571 die_area_um2=3.5853e+06
+    core_area_um2=3.5013e+06 cell_area_um2=1.2941e+06 wire_length_um=4.8875e+06 power_mw=108.42 period_ns=7.142
+    setup_slack_ns=0.075763 hold_slack_ns=0.048979 timed_endpoints=35583 exceptions=16 excepted_endpoints=12022
+    max_delays_ns=7
+    SIGNOFF PASS icc_b0: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The other twenty checks passed as well (design, size, structure, crossings, placement, bench, grid, coverage,
+electrical, parasitics, slack, corners, constrained, clocks, exceptions, sdc, power, ir, macros, gatesim).
+``lock`` was not applicable because the run's copy of the project stood outside its working folder, ``faults``
+because ``signoff/icc_b0.toml`` lists no fault case. This is B0's first SIGNOFF PASS. It was run on a copy of
+the release A0 database and not within one ``make signoff`` from an empty build folder.

@@ -20,32 +20,34 @@ run is in runs/routed.png (`scripts/gds_picture.py`).
 
 ## Status
 
-Neither revision is signed off. `make signoff`, run once without a break from
-an empty build folder and an empty `HOME` on commit d907e51
-(runs/release_1_0_repeat.rst), rebuilt A0 to the same layout as release 1.0
-and gave SIGNOFF PASS for A0 (30 checks, DRC included), but the project's
-clock report fails A0's clk skew budget, so the make fails. Its B0 sign-off
-was stopped by the out-of-memory killer while another B0 sign-off shared the
-machine, after 22 checks had passed and antenna was open. B0 keeps antenna nets over the ratio
-that metal alone has not mended: five in that run's B0, two with the antenna
-jumpers of commit 2db076f (runs/b0_antenna_jumpers.rst), whose sign-off passed
-every other check but the record of its figures.
+A0 is not signed off, and B0 is signed off only on a copy of A0's layout.
+`make signoff`, run once without a break from an empty build folder and an
+empty `HOME` on commit e041653 (runs/make_signoff_e041653.rst, 6 h 04 min),
+rebuilt A0 to the same layout as release 1.0 and ran both revisions' sign-offs
+to their end: SIGNOFF PASS for A0 (30 checks, DRC included) and SIGNOFF OPEN
+for B0 (29 passed, antenna open: two nets over the ratio after the Metal5
+jumpers). The make fails, because the project's clock report fails A0's clk
+skew budget. The next commit, 2a8f1f6, gives each pin that the jumpers leave
+over the ratio an antenna load on a free spare gate of its cluster
+(runs/b0_antenna_loads.rst). Its B0 stage, run on a copy of the release A0
+database, which is the same layout, had no antenna or routing violation, and
+its B0 sign-off gave SIGNOFF PASS (30 checks, DRC 3 of 3, frozen 7 of 7,
+goals 5 of 5). One `make signoff` of a commit with the loads has not been run.
 
-Release 1.0 is commit 940976f (runs/release_1_0.rst, a run that was stopped
-twice). Commit d907e51 differs from it only in the README and the records, and
-its uninterrupted run is the source of A0's figures below. B0's figures come
-from the B0 stage of commit 2db076f, run on a copy of the release run's A0
-database, which is the same layout (runs/release_1_0_repeat.rst).
+Release 1.0 is commit 940976f (runs/release_1_0.rst). A0's figures below come
+from the run of e041653, whose A0 is release 1.0's layout; B0's from the stage
+and sign-off of 2a8f1f6 on the release A0 copy, with the run of e041653's B0
+(jumpers only) where it differs.
 
 | target | limit | A0 | B0 | run |
 | --- | --- | --- | --- | --- |
 | outline | 1.6 to 1 at 53% starting utilization, die_area_um2 at most 3,600,000 | 2,395.20 x 1,496.88 um (3,585,327 um2), fixed at RTL freeze; 52.05% at the floorplan | as A0 (frozen 7 of 7) | own floorplan check, signoff frozen |
 | size | 80,000 logic cells | 79,659 (73,936 gates, 5,723 flops) | resynthesized B0 RTL, size 2 of 2 | signoff size |
 | keep-out | southwest, one tenth of the area, no cells or metal | 599.04 x 601.02 um, 10.0% of the die; empty | as A0 | own floorplan and layout checks |
-| setup, func and shift, every corner | 7.142 ns (140 MHz), 40 ns in shift | met; worst +0.119 ns, func at slow 1.08 V 125 C | met; worst +0.062 ns at slow (STATUS bit 11 read data) | signoff slack (39 of 39 items each) |
+| setup, func and shift, every corner | 7.142 ns (140 MHz), 40 ns in shift | met; worst +0.119 ns, func at slow 1.08 V 125 C | met; worst +0.076 ns at slow (+0.062 ns without the loads, STATUS bit 11 read data) | signoff slack (39 of 39 items each) |
 | hold, func and shift, every corner | 0 | met; worst +0.048 ns at fast | met; worst +0.049 ns at fast | signoff slack |
 | electrical rules | Liberty and SDC slew, capacitance, fanout | 19 of 19 items | 19 of 19 items | signoff electrical |
-| antennas | clean | 0 nets | 2 nets over the ratio after metal-only jumpers took 3 of 5 (`spare_8_8_flop_scan` 245.25 and `b0_skipped_q_n` 290.66 against 200, on Metal4) | signoff antenna, runs/b0_antenna_jumpers.rst |
+| antennas | clean | 0 nets | 0 nets: jumpers took 3 of 5, antenna loads on two free spare gates the last two (`spare_8_8_flop_scan` 245.25 to 9.48, `b0_skipped_q_n` 290.66 to 12.51 against 200); without the loads (run of e041653) 2 nets | signoff antenna, runs/b0_antenna_loads.rst |
 | clock trees | skew 0.3 ns and insertion 3.0 ns for clk (specification) | clk insertion 2.367 to 2.914 ns and skew 0.546 ns at slow, 0.331 ns at typical, 0.212 ns at fast; memory clock pins -0.125 to +0.130 ns from the mean; clock-pin slew at most 0.129 ns; hclk skew 0.015 ns | A0's tree (frozen clock_tree) | `make clocks`, signoff clocks |
 | routing | Metal1 to Metal5, no overflow | 0 global-route overflow, 0 router violations; routing 6 of 6 | 0 router violations; routing 6 of 6 | route, ECO and B0 stages, signoff routing |
 | DRC, LVS | clean | DRC 3 of 3; LVS 13 of 13 | LVS 13 of 13; DRC 3 of 3 | signoff drc, lvs |
@@ -55,36 +57,34 @@ database, which is the same layout (runs/release_1_0_repeat.rst).
 | sample-in to residual-out | 2,112 cycles | 1,285 cycles (`latency_cycles`) | 1,285 cycles | signoff bench |
 | bench, coverage, mutants | signoff | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 | B0 bench 16 of 16, coverage 3 of 3, mutants 2 of 2 | signoff |
 | scan | eight chains, balanced by domain | 7 x 843 flops on clk, 84 on hclk; shift simulation of the final netlist passes (70,630 ns), reset simulation passes | the three used spare flops stay on their chains | own checks |
-| spares and B0 | 2% of cell area, a cluster per 100 um tile; B0 on spares only, at most 30 gates, XOR clean | 262 of 262 tiles, 3.63% of the cell area | 25 used (22 gates, 3 flops); no cell added or moved; XOR clean on Activ, GatPoly, Cont, pSD and NWell, and fails on a copy with one cell moved | own checks, `make b0-checks`, signoff frozen |
+| spares and B0 | 2% of cell area, a cluster per 100 um tile; B0 on spares only, at most 30 gates, XOR clean | 262 of 262 tiles, 3.63% of the cell area | 27 used (22 gates, 3 flops, 2 antenna loads; 25 without the loads); no cell added or moved; XOR clean on Activ, GatPoly, Cont, pSD and NWell, and fails on a copy with one cell moved | own checks, `make b0-checks`, signoff frozen |
 
 Closed: the specification and reference model with the review findings S1
 to S4, the RTL, the bench with its S1, S2 and S4 runs, the constraints of both
 modes, the flow from synthesis to GDS with the timing ECO in the chain, one
-uninterrupted `make signoff` from an empty build folder, and for A0 every
-check of the sign-off command (SIGNOFF PASS icc). For B0: its RTL and bench,
-the metal-only stage with a registered comparison (25 spare cells, no cell
-added or moved, frozen 7 of 7) and antenna jumpers in metal, setup and hold,
-its electrical rules, equiv, rtl, the gate-level bench, routing, DRC, LVS,
-crossings, coverage, mutants, power and IR drop, its hand-off views, the spare count
-and the layer XOR.
+uninterrupted `make signoff` from an empty build folder that ran both
+revisions' sign-offs to their end (commit e041653), and for A0 every check of
+the sign-off command (SIGNOFF PASS icc). For B0: its RTL and bench, the
+metal-only stage with a registered comparison (no cell added or moved, frozen
+7 of 7), its antenna repair in metal and with antenna loads on free spares,
+and every check of the sign-off command on the release A0 copy (SIGNOFF PASS
+icc_b0, commit 2a8f1f6's stage), its hand-off views, the spare count and the
+layer XOR.
 
-Open (each with its row in `signoff/pending`):
+Open:
 - clk skew, 0.546 ns at slow and 0.331 ns at typical against 0.3 ns, which the
-  project's clock report fails, so `make signoff` fails. Three attempts are
-  recorded: the tap trees with gates as leaves (0.931 ns), gates at the root
-  with branch balancing (0.489 ns at the tree stage), and delay buffers on
-  early sinks in the ECO (0.546 ns after routing). The spread after routing
-  comes from sinks on upper branches that the tree builder reached early.
-- B0's antennas: two nets over the ratio after its reroute and the metal-only
-  jumpers (`b0_skipped_q_n` at 290.66 and `spare_8_8_flop_scan` at 245.25
-  against 200, both at gate pins whose run leaves along a column, where the
-  router crossed the gap that the jumper guides left). Three attempts are
-  recorded (runs/b0_antenna_jumpers.rst, runs/b0_timing.rst).
-- B0's first run of every check on one database (the stage with the jumpers)
-  ended SIGNOFF FAIL: 28 checks passed, DRC 3 of 3 among them, antenna open,
-  and the record check failed because `runs/signoff.csv` lacked five of B0's
-  figures (power and the constraint counts), which a following `--record` run
-  wrote. B0 lists no fault case of its own (faults not applicable).
+  project's clock report fails, so `make signoff` fails (row `clock_budget`
+  in `signoff/pending`). Three attempts are recorded: the tap trees with gates
+  as leaves (0.931 ns), gates at the root with branch balancing (0.489 ns at
+  the tree stage), and delay buffers on early sinks in the ECO (0.546 ns after
+  routing). The spread after routing comes from sinks on upper branches that
+  the tree builder reached early.
+- One `make signoff` from an empty build folder on a commit with B0's antenna
+  loads: B0's SIGNOFF PASS stands on a copy of the release A0 database, and
+  the last whole run (e041653) had B0 without the loads (SIGNOFF OPEN,
+  antenna). The run takes about 6 hours on this machine.
+- B0 lists no fault case of its own (faults not applicable), and uses 27 of
+  the 30 spare cells allowed, leaving three for a later revision.
 
 ## Use
 
@@ -93,7 +93,7 @@ Open (each with its row in `signoff/pending`):
 | `make ci` | the test command: bench, coverage and mutants on the RTL, the flow through placement, the early sign-off check, the floorplan and scan check and its damaged-database case |
 | `make place` | synthesis, scan, floorplan, power grid and placement into `build/icc/` |
 | `make route` | clock trees and routing (`4_cts`, `5_grt`, `6_route`) |
-| `make signoff` | the release: everything above, the timing ECO that writes A0's final database (`6_final`), its GDS, parasitics, timing and hand-off views, then side by side A0's own checks and `signoff run signoff/icc.toml`, and B0's ECO, spare count, layer XOR, hand-off views and `signoff run signoff/icc_b0.toml` (logs in `build/icc/logs/signoff_a0.log` and `signoff_b0.log`) |
+| `make signoff` | the release: everything above, the timing ECO that writes A0's final database (`6_final`), and its GDS; then side by side A0's views, own checks and `signoff run signoff/icc.toml`, and B0's ECO followed by `signoff run signoff/icc_b0.toml` beside B0's spare count, layer XOR and hand-off views (logs in `build/icc/logs/signoff_a0.log`, `signoff_b0.log` and `b0_checks.log`); about 6 hours |
 | `make handoff` | A0's hand-off views in `build/icc/handoff/`: GDS, abstract LEF, Liberty and SPEF at slow, typical and fast, the netlist and the SDC of each mode; `make handoff-check` reads each back with the tool that consumes it |
 | `make b0` | revision B0: the patches in `eco/` applied to a copy of the sources, its synthesis, and the metal-only ECO on the A0 final database in `build/b0/` |
 | `make b0-checks` | the spare count (at most 30) and the XOR of every layer below Metal1 against A0, each with its fault case |

@@ -195,6 +195,20 @@ repository (the A0 RTL, ELIMIT compared through the update instead of captured
 at its start, a clearing read that beats the set, ``>=`` for ``>``), each
 failed the run.
 
+B0's sign-off configuration lists seven fault cases of its own, which its
+faults check plants in a copy of the project and its build. Five are slips in
+the B0 RTL of the patched copy (``tests/faults/b0_*.patch``): a clearing
+STATUS read that beats the set, a skipped flag that holds one cycle, a
+suppressed update that still writes, ``>=`` for ``>`` in the comparison, and a
+suppression that never ends. Two damage B0's layout for the project's own
+checks: one cell moved a site in B0's GDS (``tests/faults/move_cell.py``, for
+the layer XOR) and 31 more spare inverters in use in B0's netlist
+(``tests/faults/use_spares.py``, for the spare count). In the run of
+runs/b0_faults.rst all seven were caught: the bench's ``burst`` run found the
+inclusive comparison (ELIMIT's reset value 0xFF then suppresses updates whose
+energy saturates), the ``sticky`` run with the ``elimit`` case the other four
+RTL slips, and each own check failed with its message.
+
 The project's own netlist simulations are ``scripts/reset_sim.sh`` (four-state
 Icarus run, no control output unknown after reset) and ``scripts/scan_shift.sh``
 (every chain shifted and measured in shift mode). On the placed netlist of an

@@ -107,3 +107,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement"
 
+
+# Revision B0's own faults. The bench must see each of these slips in the B0 RTL of the patched copy.
+[[fault]]
+patch = "tests/faults/b0_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b0_not_sticky.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b0_no_suppress.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b0_limit_inclusive.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b0_stale_compare.patch"
+fails = "bench"
+
+# the layer XOR must see one moved cell in B0's GDS
+[[fault]]
+name = "b0_moved_cell"
+build = "$PYTHON_EXE tests/faults/move_cell.py build/b0/6_final.gds build/b0/6_final.gds"
+command = "$PYTHON_EXE scripts/xor_layers.py build/icc/6_final.gds build/b0/6_final.gds"
+says = "layers below Metal1 differ"
+needs = ["build/icc/6_final.gds", "build/b0/6_final.gds"]
+
+# the spare count must fail a B0 netlist with 31 more spare cells in use
+[[fault]]
+name = "b0_spares_over_limit"
+build = "$PYTHON_EXE tests/faults/use_spares.py build/b0/6_final.v build/b0/6_final.v 31"
+command = "$PYTHON_EXE scripts/count_spares_used.py build/icc/6_final.v build/b0/6_final.v"
+says = "over the limit of 30"
+needs = ["build/icc/6_final.v", "build/b0/6_final.v"]

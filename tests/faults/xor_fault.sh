@@ -15,24 +15,7 @@ fail() {
 }
 
 # one NAND2 of the top cell moved a site (0.48 um) east in a copy of A0
-"$PYTHON_EXE" - "$a0" "$work/moved.gds" >"$work/move.log" 2>&1 <<'PYTHON' || { cat "$work/move.log"; fail "no cell could be moved"; }
-import sys
-
-import klayout.db as db
-
-layout = db.Layout()
-layout.read(sys.argv[1])
-top = layout.cell("icc")
-for instance in top.each_inst():
-    if instance.cell.name == "sg13g2_nand2_1":
-        before = instance.trans
-        instance.transform(db.Trans(round(0.48 / layout.dbu), 0))
-        print(f"moved sg13g2_nand2_1 from {before} to {instance.trans}")
-        break
-else:
-    sys.exit("no sg13g2_nand2_1 in the top cell")
-layout.write(sys.argv[2])
-PYTHON
+"$PYTHON_EXE" tests/faults/move_cell.py "$a0" "$work/moved.gds" >"$work/move.log" 2>&1 || { cat "$work/move.log"; fail "no cell could be moved"; }
 cat "$work/move.log"
 
 if "$PYTHON_EXE" scripts/xor_layers.py "$a0" "$work/moved.gds" >"$work/xor.log" 2>&1; then

@@ -83,8 +83,9 @@ Open:
   loads: B0's SIGNOFF PASS stands on a copy of the release A0 database, and
   the last whole run (e041653) had B0 without the loads (SIGNOFF OPEN,
   antenna). The run takes about 6 hours on this machine.
-- B0 lists no fault case of its own (faults not applicable), and uses 27 of
-  the 30 spare cells allowed, leaving three for a later revision.
+- B0 uses 27 of the 30 spare cells allowed, leaving three for a later
+  revision. Its seven fault cases (runs/b0_faults.rst) were added after the
+  last whole run and have run only in a faults check of their own.
 
 ## Use
 

@@ -273,8 +273,9 @@ Every figure must agree within 5 ps, a tenth of the hold uncertainty.
 ``tests/faults/liberty_fault.sh`` lengthens one setup check of a copy of the
 slow view by 20 ps and expects the comparison to report it.
 
-In the release run (runs/, Release 1.0) the read-back of A0's views and of
-B0's views each ended with no failure: the abstract and the netlist linked and
+In the release run (runs/, Release 1.0), and again in the run that signed off
+both revisions (runs/, make signoff on commit b1cd5ac), the read-back of A0's
+views and of B0's views each ended with no failure: the abstract and the netlist linked and
 matched the routed database pin by pin, both modes' constraints read, and the
 timing views agreed with the routed block within 5 ps on the nine inputs and
 seven outputs compared, at slow, typical and fast, while the damaged copy's 20 ps

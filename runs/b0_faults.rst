@@ -40,3 +40,13 @@ saturates at 0xFF in its top eight bits is suppressed, which the model of B0 doe
 
 ``tests/faults/xor_fault.sh`` (``make b0-checks``) now calls ``tests/faults/move_cell.py`` for its moved cell
 instead of an inline copy of the same steps.
+
+Run on the build of the run that signed off both revisions
+-----------------------------------------------------------
+
+The same faults check, on a clone of commit c00d9ec (which added the cases) whose ``build/`` held the A0 and
+B0 databases of the ``make signoff`` run of commit b1cd5ac (runs/make_signoff_b1cd5ac.rst), on seven cores,
+caught the same seven with the same messages::
+
+    PASS  faults       7 of 7 items passed, 289 s
+    SIGNOFF PARTIAL icc_b0 (not signed off): 1 passed

@@ -45,3 +45,5 @@ b0_jumpers_signoff,b0,0.062,0,0.049,0,0,1294140
 b0_antenna_loads,b0,0.076,0,0.048,0,0,1294140
 make_signoff_e041653_a0,6_final,0.119,0,0.048,0,0,1294140
 make_signoff_e041653_b0,b0,0.062,0,0.049,0,0,1294140
+make_signoff_b1cd5ac_a0,6_final,0.119,0,0.048,0,0,1294140
+make_signoff_b1cd5ac_b0,b0,0.076,0,0.049,0,0,1294140

@@ -83,7 +83,7 @@ Open:
   revision.
 - No bench run writes ELIMIT in the cycle just before `update_start`; that
   cycle rests on the B0 stage's proof of its patch against the B0 RTL's next
-  state (doc/verification.rst, Revision B0).
+  state (the verification document, section Revision B0).
 - The scan chains are stitched by placement before the clock tree and were not
   reordered after it; hold is met at both corners without that.
 - In the timing ECO's second and third rounds the stage prints "wires of 0

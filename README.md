@@ -73,9 +73,13 @@ Open:
   in `signoff/pending`). Three attempts are recorded: the tap trees with gates
   as leaves (0.931 ns), gates at the root with branch balancing (0.489 ns at
   the tree stage), and delay buffers on early sinks in the ECO (0.546 ns after
-  routing). The spread after routing comes from sinks on upper branches that
-  the tree builder reached early, and grows with the corner's cell delay
-  (0.212 ns at fast, 0.331 ns at typical, 0.546 ns at slow).
+  routing). On the signed-off layout two flops behind far-sink buffers of
+  the global-route stage set the late end (2.914 ns, 0.157 ns past the next
+  sink), spare flops behind the ECO's trim buffers and west-edge input
+  registers the early end, and routing moved the root branches 0.28 ns apart
+  after the tree stage had balanced them (runs/clock_skew_causes.rst). The
+  skew grows with the corner's cell delay (0.212 ns at fast, 0.331 ns at
+  typical, 0.546 ns at slow).
 - B0's seven fault cases came after the run of b1cd5ac and have run only in a
   faults check of their own on its build (runs/b0_faults.rst); that run's B0
   sign-off lists faults as not applicable.

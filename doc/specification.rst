@@ -520,6 +520,21 @@ because one tree crossing the lower bank row had its branches routed up to
 brought to the mean arrival of all sinks by removing or adding delay
 buffers, and every clock pin over 0.15 ns of slew gets a buffer beside it.
 
+Placement's wire estimate ranks the branches differently from the extracted
+layout, so the tree stage's balance does not hold through routing: after the
+route stage the sinks of ``clk`` spread over 0.707 ns at the slow corner,
+while the trunk's arrivals move by no more than 2 ps from the route stage to
+the final database. The timing ECO therefore plans the last clock edits on
+the route stage's extracted arrivals (``flow/clock_plan.tcl``), aiming at a
+window of 0.20 ns round the median sink. A far-sink buffer that drives only
+register clock pins is taken out, since the buffers serve the memories' slew;
+a delay buffer of the tree comes out where the sinks below it are late and
+none would then fall under the window; a delay buffer goes in ahead of a
+tree buffer whose sinks are partly early and none would then rise over it;
+and sinks still early get a delay buffer for each group of them on one net.
+Each edit's effect is taken from the placement estimate before and after,
+added to the extracted arrival. Memory clock pins are not delayed.
+
 The memory clock pins should arrive at or ahead of the register mean. A
 memory's read path starts at its clock pin, with 5.3 ns of clock-to-output at
 the slow corner, and its inputs need up to 1.07 ns of hold there, so a late

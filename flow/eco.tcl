@@ -41,36 +41,63 @@ set_dont_use $dont_use_cells
 report_corners route
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# After routing, the tree's spread comes from a few sinks. Registers on an upper branch that the builder reached
-# early get a delay buffer for each group of them on one net. The memories' clock pins, late behind the buffer
-# that keeps their slew down, are left: hung one level up the tree they came no earlier.
-# With both corners loaded, the late arrival is the slow corner's.
-proc trim_clock_skew {clock window} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set pins [all_registers -clock_pins -clock $clock]
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    set mean [expr {$sum / [llength $pins]}]
-
-    set early {}
-    foreach pin $pins {
-        if {$mean - [get_property $pin arrival_max_rise] > $window} {
-            dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+# The clock edits that flow/clock_plan.tcl plans on the route stage's extracted arrivals, in a session of its own,
+# since it times the slow corner alone and replaces the parasitics with the placement estimate. Delay buffers go
+# in ahead of the pins that the plan names, then each buffer taken out moves its loads to the net above it; the
+# tree that results is the plan's in either order, and the resizer inserts only before the database's own edits,
+# which it would otherwise stop on (EST-0104).
+proc apply_clock_plan {} {
+    global build_dir
+    exec env ICC_BUILD=$build_dir openroad -no_init -no_splash -exit -log $build_dir/clock_plan.log \
+        flow/clock_plan.tcl >@ stdout 2>@ stderr
+    set block [ord::get_db_block]
+    set handle [open $build_dir/clock_plan.txt]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+    set added 0
+    foreach line $lines {
+        switch -- [lindex $line 0] {
+            bypass {}
+            trim {
+                set pins {}
+                foreach name [lrange $line 4 end] {
+                    set pin [sta::find_pin $name]
+                    if {$pin eq "" || $pin eq "NULL"} {
+                        error "clock plan: no pin $name"
+                    }
+                    lappend pins $pin
+                }
+                insert_buffer -buffer_cell [lindex $line 1] -load_pins $pins -buffer_name clkbuf_trim_$added \
+                    -net_name clknet_trim_$added -location [lrange $line 2 3]
+                incr added
+            }
+            default {
+                error "clock plan: unread line: $line"
+            }
         }
     }
-    set delayed 0
-    set count 0
-    dict for {net group} $early {
-        lassign [[sta::sta_to_db_pin [lindex $group 0]] getAvgXY] found x y
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $group \
-            -buffer_name clkbuf_trim_$count -net_name clknet_trim_$count \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        incr delayed [llength $group]
-        incr count
+    set removed 0
+    foreach line $lines {
+        if {[lindex $line 0] ne "bypass"} {
+            continue
+        }
+        set inst [$block findInst [lindex $line 1]]
+        if {$inst eq "NULL"} {
+            error "clock plan: no cell [lindex $line 1]"
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
     }
-    puts [format "%s skew trim: mean late arrival %.3f ns, %d early sinks behind %d delay buffers" $clock $mean $delayed $count]
+    puts "clk plan applied: $removed buffers taken out, $added delay buffers put in"
 }
 
 # placement and pins before a repair
@@ -407,7 +434,7 @@ proc place_and_route {} {
 remove_fillers
 record_layout
 global_route -start_incremental
-trim_clock_skew clk 0.12
+apply_clock_plan
 hold_spare_flops 1
 repair_electrical
 repair_design

@@ -306,6 +306,119 @@ proc check_spares {} {
     }
 }
 
+# Antenna diodes count as loads against the cells' fanout limit of 8, so a net that took diodes can pass it
+# (_030043_ took six in the first round of commit 375b62b's run: six gates and six diodes). Such a net's gates,
+# each with the diodes nearest it, are grouped where they lie within 60 um of each other, and the largest groups
+# move behind a buffer at their centre until the driver's net is within the limit.
+proc diode_fanout_nets {limit} {
+    global block
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+                if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                    incr diodes
+                }
+            }
+        }
+        if {$diodes && $loads > $limit} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+proc split_diode_fanout {limit} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {60 * $dbu}]
+    set count 0
+    foreach net [diode_fanout_nets $limit] {
+        set gates {}
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                    lappend diodes $iterm
+                } else {
+                    lappend gates $iterm
+                }
+            }
+        }
+        # groups of gates, each with its centre
+        set groups {}
+        foreach gate $gates {
+            lassign [iterm_xy $gate] x y
+            set joined 0
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                lassign [lindex $groups $i] members cx cy
+                if {abs($cx - $x) + abs($cy - $y) <= $reach} {
+                    lappend members $gate
+                    set n [llength $members]
+                    lset groups $i [list $members [expr {($cx * ($n - 1) + $x) / $n}] [expr {($cy * ($n - 1) + $y) / $n}]]
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend groups [list [list $gate] $x $y]
+            }
+        }
+        # each diode goes with the group of its nearest gate
+        foreach diode $diodes {
+            lassign [iterm_xy $diode] x y
+            set best 0
+            set best_distance ""
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                foreach gate [lindex $groups $i 0] {
+                    lassign [iterm_xy $gate] gx gy
+                    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+                    if {$best_distance eq "" || $distance < $best_distance} {
+                        set best $i
+                        set best_distance $distance
+                    }
+                }
+            }
+            set members [lindex $groups $best 0]
+            lappend members $diode
+            lset groups $best 0 $members
+        }
+        set total [expr {[llength $gates] + [llength $diodes]}]
+        foreach group [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 0]] - [llength [lindex $b 0]]}}}} $groups] {
+            lassign $group members cx cy
+            if {$total <= $limit || [llength $members] < 2} {
+                break
+            }
+            set pins {}
+            foreach iterm $members {
+                set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                if {$pin eq "" || $pin eq "NULL"} {
+                    error "eco: no pin for [[$iterm getInst] getName]"
+                }
+                lappend pins $pin
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name fanout_diode_$count \
+                -net_name net_fanout_diode_$count -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+            puts "eco: [$net getName] over the fanout limit with [llength $diodes] diodes, [llength $members] loads moved behind a buffer"
+            set total [expr {$total - [llength $members] + 1}]
+            incr count
+        }
+        if {$total > $limit} {
+            puts "eco: [$net getName] still has $total loads"
+        }
+    }
+    return $count
+}
+
 # Legalizes what the repair changed, routes the nets whose pins changed or moved, mends antennas, fills and
 # writes the stage.
 proc place_and_route {} {
@@ -453,12 +566,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Rerouted nets and new buffers are judged only once extracted, so misses found there get up to two more rounds,
 # in which failing paths are mended by sizing alone.
 for {set round 2} {$round <= 3} {incr round} {
-    if {[llength [electrical_misses]] == 0 && $antennas == 0 && [worst_slack -corner slow -max] >= 0.05} {
+    if {[llength [electrical_misses]] == 0 && $antennas == 0 && [worst_slack -corner slow -max] >= 0.05
+        && ![llength [diode_fanout_nets 8]]} {
         break
     }
     remove_fillers
     record_layout
     global_route -start_incremental
+    puts "eco: round $round, [split_diode_fanout 8] groups of loads moved off nets over the fanout limit with diodes"
     puts "eco: round $round, [repair_electrical] drivers mended"
     hold_spare_flops 1
     size_paths

@@ -114,17 +114,21 @@ arcs. ``make clocks`` measured these trees (``6_final_clocks_<corner>.rpt``):
 =====  ======  =====  =============================  =========
 clock  corner  sinks  insertion min, mean, max (ns)  skew (ns)
 =====  ======  =====  =============================  =========
-clk    slow    5,915  2.367, 2.556, 2.914            0.546
-clk    typ     5,915  1.511, 1.637, 1.843            0.331
-clk    fast    5,915  1.040, 1.126, 1.252            0.212
-hclk   slow    84     0.558, 0.564, 0.573            0.015
-hclk   typ     84     0.354, 0.360, 0.365            0.011
-hclk   fast    84     0.238, 0.243, 0.248            0.011
+clk    slow    5,915  2.433, 2.551, 2.676            0.243
+clk    typ     5,915  1.544, 1.633, 1.716            0.172
+clk    fast    5,915  1.046, 1.124, 1.210            0.164
+hclk   slow    84     0.557, 0.563, 0.572            0.016
+hclk   typ     84     0.353, 0.359, 0.364            0.011
+hclk   fast    84     0.237, 0.243, 0.248            0.011
 =====  ======  =====  =============================  =========
 
 The ``clk`` sinks include 14 memory clock pins, so its figures are (SRAM). The
-figures are those of the release run. The specification's budget for ``clk``
-skew, 0.3 ns, is missed at slow and typical.
+figures are those of the run of commit e72c257 (runs/clock_plan.rst), whose
+timing ECO plans the last clock edits on the routed layout's extracted
+arrivals; the specification's budgets (``clk`` skew 0.3 ns, insertion 3.0 ns)
+are met at every corner. The memory clock pins arrive 0.118 ns before to
+0.125 ns after the register mean at slow; ``u_ovl.u_buffer``'s, late behind
+the buffers that keep their slew at 0.15 ns, are the latest sinks.
 
 ``rst_n`` resets the core domain. It may be asserted at any time and is
 released through the block's own synchronizers. ``hresetn`` resets the AHB
@@ -199,7 +203,8 @@ cell               spare  function
 ``nor2_1``,
 ``or2_1``
 ``nor2_1``,        2      antenna loads (inputs on the net, output
-``and2_1``                open), from commit 2a8f1f6 on
+``and2_1``                open) in the release run's B0; none on
+                          the layout of commit e72c257
 =================  =====  ==========================================
 
 ``scripts/count_spares_used.py`` counts them against the limit of 30, and
@@ -215,10 +220,12 @@ which adds gate area to the pin's part of the net and changes no function. On
 the release layout the loads ``spare_8_4_nor2_0`` on ``spare_8_8_flop_scan``
 and ``spare_6_8_and2_0`` on ``b0_skipped_q_n`` took the last two nets from
 245.25 and 290.66 to 9.48 and 12.51 against 200 (runs/, Revision B0: antenna
-loads on free spare gates). The loads count as used spares: B0 then uses 27 of
-the 30 allowed, so three spare cells of the limit remain for a later
-revision, and the clusters ``spare_8_4`` and ``spare_6_8`` each keep fewer free
-gates.
+loads on free spare gates). The loads count as used spares: B0 then used 27 of
+the 30 allowed. On the layout of commit e72c257, whose timing ECO changed the
+clock tree (runs/, clk skew within budget), two nets were over the ratio after
+the first route, and three jumpers took both under it, so no load was needed:
+B0 uses 25 spares there (22 gates and 3 flops), and five of the limit remain
+for a later revision.
 
 Hand-off views
 --------------

@@ -62,3 +62,6 @@ differently from the extracted layout, so balancing them at the tree stage does 
 None of these is corrected here. A fourth attempt would keep far-sink buffers off flop pins (the slew limit
 serves the memories), balance the root branches again on extracted arrivals after routing, and bring in the
 early ends of the two taps; it has to go through routing and the ECO, which takes a whole run.
+
+The fourth attempt, the ECO's clock edits planned on these extracted arrivals, is runs/clock_plan.rst: 0.243 ns
+at slow, 0.172 ns at typical and 0.164 ns at fast.

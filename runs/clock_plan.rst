@@ -151,3 +151,19 @@ ratio after its first route, ``b0_above_2`` and ``b0_skipped_q_n``; three Metal5
 no antenna load was needed and B0 uses 25 spare cells (the release run's B0 used 27, two of them loads).
 ``make b0-checks``: ``spares: 25 used of 2620 (3 flops), limit 30``, and the layer XOR found no difference on
 Activ, GatPoly, Cont, pSD and NWell.
+
+A0's sign-off in that run ended at 17:24::
+
+    SIGNOFF PASS icc: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+with setup +0.111 ns (func, slow), hold +0.042 ns (fast, both modes), electrical 19 of 19 (worst fanout 8 of 8),
+DRC 3 of 3 (862 rules, 4,295 s), LVS 13 of 13, IR drop 0.126% on VDD and 0.069% on VSS at 107.36 mW, faults
+4 of 4, and its own clock figure at 0.220 ns of skew (``clock_skew_ns``).
+
+B0's sign-off ended at 17:37, and ``make signoff`` with it, with exit status 0 (A0's own checks 8 of 8, B0's
+checks 4 of 4, both hand-off read-backs without a failure)::
+
+    SIGNOFF PASS icc_b0: 31 passed; not applicable: lock, rebuilt, levels
+
+with frozen 7 of 7, goals 5 of 5 (cells added and moved 0), faults 7 of 7 (each of the seven cases caught),
+setup +0.111 ns, hold +0.042 ns, 163 nets routed again against A0, IR drop 0.126% and 0.069% at 107.37 mW.

@@ -48,3 +48,5 @@ make_signoff_e041653_b0,b0,0.062,0,0.049,0,0,1294140
 make_signoff_b1cd5ac_a0,6_final,0.119,0,0.048,0,0,1294140
 make_signoff_b1cd5ac_b0,b0,0.076,0,0.049,0,0,1294140
 clock_plan_375b62b_a0,6_final,0.111,0,0.045,0,0,1291194
+clock_plan_e72c257_a0,6_final,0.111,0,0.042,0,0,1291203
+clock_plan_e72c257_b0,b0,0.111,0,0.042,0,0,1291203

@@ -20,80 +20,82 @@ run is in runs/routed.png (`scripts/gds_picture.py`).
 
 ## Status
 
-Both revisions are signed off by the sign-off command from one run. `make
-signoff`, run once without a break from an empty build folder and an empty
-`HOME` on commit b1cd5ac (runs/make_signoff_b1cd5ac.rst, 6 h 04 min), built A0
-and B0 to GDS and views and gave SIGNOFF PASS for A0 (30 checks) and SIGNOFF
-PASS for B0 (30 checks: antenna 1 of 1, frozen 7 of 7, goals 5 of 5). A0 is
-the same layout as release 1.0, and B0 the same as the antenna-load stage of
-runs/b0_antenna_loads.rst. The make itself fails, because the project's clock
-report fails A0's clk skew budget (0.546 ns at slow against 0.3 ns), which
-stays open.
+Both revisions are signed off, and every one of the project's own checks
+passes. `make signoff` on commit e72c257 (runs/clock_plan.rst) gave SIGNOFF
+PASS for A0 (30 checks) and SIGNOFF PASS for B0 (31 checks: frozen 7 of 7, goals 5 of 5, faults 7 of 7), with A0's own
+checks 8 of 8 and B0's 4 of 4. Its timing ECO plans clk's last clock edits on
+the routed layout's extracted arrivals, which brought clk skew to 0.243 ns at
+slow, 0.172 ns at typical and 0.164 ns at fast, against the specification's
+0.3 ns. That run reran the timing ECO and every step after it on the stages
+up to the route of the run from an empty build folder of commit b1cd5ac,
+copied with their stamps, since their inputs have the same hashes in both
+commits; no run of e72c257 from an empty build folder has been made.
 
-Release 1.1 is commit b1cd5ac, the first commit whose single `make signoff`
-signs off both revisions. Release 1.0 (commit 940976f, runs/release_1_0.rst)
-signed off A0 only. Every figure below comes from the run of b1cd5ac. The
-commits after it add B0's seven fault cases, caught on that run's build
-(runs/b0_faults.rst), and the records of this page.
+Release 1.1 is commit b1cd5ac (runs/make_signoff_b1cd5ac.rst): one `make
+signoff` without a break from an empty build folder and an empty `HOME`
+(6 h 04 min) gave SIGNOFF PASS for both revisions, but its ECO left clk skew
+at 0.546 ns at slow, which the project's clock report failed. Release 1.0
+(commit 940976f, runs/release_1_0.rst) signed off A0 only. Every figure below
+comes from the run of e72c257 unless it names another.
 
 | target | limit | A0 | B0 | run |
 | --- | --- | --- | --- | --- |
 | outline | 1.6 to 1 at 53% starting utilization, die_area_um2 at most 3,600,000 | 2,395.20 x 1,496.88 um (3,585,327 um2), fixed at RTL freeze; 52.05% at the floorplan | as A0 (frozen 7 of 7) | own floorplan check, signoff frozen |
 | size | 80,000 logic cells | 79,659 (73,936 gates, 5,723 flops) | 79,634 in the resynthesized B0 RTL, size 2 of 2 | signoff size |
 | keep-out | southwest, one tenth of the area, no cells or metal | 599.04 x 601.02 um, 10.0% of the die; empty | as A0 | own floorplan and layout checks |
-| setup, func and shift, every corner | 7.142 ns (140 MHz), 40 ns in shift | met; worst +0.119 ns, func at slow 1.08 V 125 C | met; worst +0.076 ns at slow | signoff slack (39 of 39 items each) |
-| hold, func and shift, every corner | 0 | met; worst +0.048 ns at fast | met; worst +0.049 ns at fast | signoff slack |
+| setup, func and shift, every corner | 7.142 ns (140 MHz), 40 ns in shift | met; worst +0.111 ns, func at slow 1.08 V 125 C | met; worst +0.111 ns at slow | signoff slack (39 of 39 items each) |
+| hold, func and shift, every corner | 0 | met; worst +0.042 ns at fast | met; worst +0.042 ns at fast | signoff slack |
 | electrical rules | Liberty and SDC slew, capacitance, fanout | 19 of 19 items | 19 of 19 items | signoff electrical |
-| antennas | clean | 0 nets | 0 nets: Metal5 jumpers took 3 of the 5 nets over the ratio after the first route, antenna loads on two free spare gates the last two (`spare_8_8_flop_scan` 245.25, `b0_skipped_q_n` 290.66, against 200; ratios after the loads in runs/b0_antenna_loads.rst) | signoff antenna, B0 stage |
-| clock trees | skew 0.3 ns and insertion 3.0 ns for clk (specification) | clk insertion 2.367 to 2.914 ns and skew 0.546 ns at slow, 0.331 ns at typical, 0.212 ns at fast; memory clock pins -0.125 to +0.130 ns from the mean; clock-pin slew at most 0.129 ns; hclk skew 0.015 ns | A0's tree (frozen clock_tree) | `make clocks`, signoff clocks |
+| antennas | clean | 0 nets | 0 nets: Metal5 jumpers took both nets over the ratio after the first route (`b0_above_2`, `b0_skipped_q_n`), so no antenna load was needed (the release run needed two, runs/b0_antenna_loads.rst) | signoff antenna, B0 stage |
+| clock trees | skew 0.3 ns and insertion 3.0 ns for clk (specification) | clk insertion 2.433 to 2.676 ns and skew 0.243 ns at slow, 0.172 ns at typical, 0.164 ns at fast (0.546, 0.331 and 0.212 ns in the release run); memory clock pins -0.118 to +0.125 ns from the mean; clock-pin slew at most 0.096 ns; hclk skew 0.016 ns | A0's tree (frozen clock_tree) | `make clocks`, signoff clocks |
 | routing | Metal1 to Metal5, no overflow | 0 global-route overflow, 0 router violations; routing 6 of 6 | 0 router violations; routing 6 of 6 | route, ECO and B0 stages, signoff routing |
 | DRC, LVS | clean | DRC 3 of 3; LVS 13 of 13 | LVS 13 of 13; DRC 3 of 3 | signoff drc, lvs |
-| static IR drop | 3% per rail, fed at the TopMetal2 crossings | ir 2 of 2: 0.125% on VDD, 0.070% on VSS, at 108.4 mW with the bench workload's activity | ir 2 of 2 (0.125%, 0.070%), power 4 of 4 at 108.4 mW | signoff ir, power |
+| static IR drop | 3% per rail, fed at the TopMetal2 crossings | ir 2 of 2: 0.126% on VDD, 0.069% on VSS, at 107.4 mW with the bench workload's activity | ir 2 of 2 (0.126%, 0.069%), power 4 of 4 at 107.4 mW | signoff ir, power |
 | RTL to layout | proved | rtl 7 of 7, equiv 6 of 6, gate-level bench 24 of 24 | equiv 6 of 6, rtl 7 of 7, gate-level bench 24 of 24 | signoff rtl, equiv, gatesim |
 | throughput | one frame per 1,024 cycles | 970 cycles (`frame_cycles`) | 970 cycles | signoff bench |
 | sample-in to residual-out | 2,112 cycles | 1,285 cycles (`latency_cycles`) | 1,285 cycles | signoff bench |
-| bench, coverage, mutants, faults | signoff | bench 16 of 16, coverage 3 of 3, mutants 2 of 2, faults 4 of 4 | B0 bench 16 of 16, coverage 3 of 3, mutants 2 of 2; faults 7 of 7 in a faults check of their own on the run's build | signoff, runs/b0_faults.rst |
+| bench, coverage, mutants, faults | signoff | bench 16 of 16, coverage 3 of 3, mutants 2 of 2, faults 4 of 4 | B0 bench 16 of 16, coverage 3 of 3, mutants 2 of 2, faults 7 of 7 (five slips of the B0 RTL, a moved cell, 31 more spares) | signoff |
 | scan | eight chains, balanced by domain | 7 x 843 flops on clk, 84 on hclk; shift simulation of the final netlist passes (70,630 ns), reset simulation passes | the three used spare flops stay on their chains | own checks |
-| spares and B0 | 2% of cell area, a cluster per 100 um tile; B0 on spares only, at most 30 gates, XOR clean | 262 of 262 tiles, 41,357 um2, 3.31% of the final cell area | 27 used of 2,620 (22 gates, 3 flops, 2 antenna loads); no cell added or moved; XOR clean on Activ, GatPoly, Cont, pSD and NWell, and fails on a copy with one cell moved | own checks, `make b0-checks`, signoff frozen |
+| spares and B0 | 2% of cell area, a cluster per 100 um tile; B0 on spares only, at most 30 gates, XOR clean | 262 of 262 tiles, 41,357 um2, 3.20% of the final cell area | 25 used of 2,620 (22 gates, 3 flops); no cell added or moved; XOR clean on Activ, GatPoly, Cont, pSD and NWell, and fails on a copy with one cell moved | own checks, `make b0-checks`, signoff frozen |
 
 Closed: the specification and reference model with the review findings S1
 to S4, the RTL, the bench with its S1, S2 and S4 runs, the constraints of both
-modes, the flow from synthesis to GDS with the timing ECO in the chain, and
-one uninterrupted `make signoff` from an empty build folder (commit b1cd5ac)
-that gave SIGNOFF PASS for both revisions. For A0 every check of the sign-off
-command and 7 of its 8 own checks. For B0: its RTL and bench, the metal-only
-stage with a registered comparison (no cell added or moved, frozen 7 of 7),
-its antenna repair in metal and with antenna loads on free spares, every check
-of the sign-off command, its hand-off views, the spare count and the layer
-XOR, and seven fault cases of its own, each caught.
+modes, and the flow from synthesis to GDS with the timing ECO in the chain.
+For A0, on the run of e72c257: every check of the sign-off command and all 8
+of its own checks, the clk skew budget included (the fourth attempt, after the
+three of runs/clock_skew_causes.rst). For B0, on the same run: its RTL and
+bench, the metal-only stage with a registered comparison (no cell added or
+moved, frozen 7 of 7), its antenna repair in metal, every check of the
+sign-off command with its seven fault cases, its hand-off views, the spare
+count and the layer XOR.
 
 Open:
-- clk skew, 0.546 ns at slow and 0.331 ns at typical against 0.3 ns, which the
-  project's clock report fails, so `make signoff` fails (row `clock_budget`
-  in `signoff/pending`). Three attempts are recorded: the tap trees with gates
-  as leaves (0.931 ns), gates at the root with branch balancing (0.489 ns at
-  the tree stage), and delay buffers on early sinks in the ECO (0.546 ns after
-  routing). On the signed-off layout two flops behind far-sink buffers of
-  the global-route stage set the late end (2.914 ns, 0.157 ns past the next
-  sink), spare flops behind the ECO's trim buffers and west-edge input
-  registers the early end, and routing moved the root branches 0.28 ns apart
-  after the tree stage had balanced them (runs/clock_skew_causes.rst). The
-  skew grows with the corner's cell delay (0.212 ns at fast, 0.331 ns at
-  typical, 0.546 ns at slow).
-- B0's seven fault cases came after the run of b1cd5ac and have run only in a
-  faults check of their own on its build (runs/b0_faults.rst); that run's B0
-  sign-off lists faults as not applicable.
-- B0 uses 27 of the 30 spare cells allowed, leaving three for a later
-  revision.
+- No `make signoff` of commit e72c257 from an empty build folder has been
+  made. Its run took the stages up to the route from the run of b1cd5ac,
+  whose inputs have the same hashes, and the flow pins its threads so that
+  stages repeat; that a run from empty gives the same route stage rests on
+  this and was not seen for e72c257.
+- The latest clk sinks are the clock pins of the memory `u_ovl.u_buffer`,
+  0.125 ns after the register mean at slow behind the buffers that keep their
+  slew at 0.15 ns; the specification asks memory clock pins to arrive at or
+  ahead of the mean.
+- The timing ECO moves a net's gates behind a buffer where antenna diodes take
+  its load count over the cells' fanout limit of 8, as the ECO's timer counts
+  them; sign-off's electrical check counts no diode (it read 6 loads on the
+  net that the ECO read at 12 on commit 375b62b's layout).
 - No bench run writes ELIMIT in the cycle just before `update_start`; that
   cycle rests on the B0 stage's proof of its patch against the B0 RTL's next
   state (the verification document, section Revision B0).
 - The scan chains are stitched by placement before the clock tree and were not
   reordered after it; hold is met at both corners without that.
-- In the timing ECO's second and third rounds the stage prints "wires of 0
-  nets removed" although it resized cells. The final database passes the
-  routing (6 of 6) and LVS (13 of 13) checks, but why the stage found no
-  routed net to clear there was not found.
+- In the timing ECO's second and third rounds, which sized 8 and 2 cells in
+  the release run and 18 and 3 in the run of 375b62b, the stage printed
+  "wires of 0 nets removed"; in the run of e72c257 the same rounds (19 and 2
+  cells, one buffer inserted) printed 37 and 3 nets. Those layouts pass the
+  routing (6 of 6) and LVS (13 of 13) checks. A session that routed, filled,
+  wrote and recorded a database, and one that resized a cell under
+  incremental global routing, both kept every wire, so the cause was not
+  found.
 
 ## Use
 

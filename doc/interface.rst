@@ -89,10 +89,13 @@ The slave takes a transfer when ``hsel``, ``htrans[1]`` and ``hready`` are
 high. IDLE and BUSY transfers get a zero-wait OKAY. Every register lives in
 the core domain, so a NONSEQ or SEQ transfer is extended by wait states
 (``hreadyout`` low) while the request crosses to ``clk`` and back, about six
-``hclk`` cycles. The request passes two synchronizer flops and an address capture
-register in the core domain, and the acknowledge a register and two
-synchronizer flops in the AHB domain, so no transfer is shorter than that, the first one after a
-reset of either domain included. The ERROR response takes two cycles: ``hresp`` high with
+``hclk`` cycles. A read's request leaves at the end of its address phase, and a
+write's one ``hclk`` cycle later with the data of its data phase. The request
+passes two synchronizer flops and an address capture register in the core
+domain, where reads and writes then take the same number of cycles, and the
+acknowledge a register and two synchronizer flops in the AHB domain, so no
+transfer is shorter than that, the first one after a reset of either domain
+included. The ERROR response takes two cycles: ``hresp`` high with
 ``hreadyout`` low, then both high.
 
 ==========================================  ====================================

@@ -176,16 +176,37 @@ Revision B0's bench is the A0 bench with ``eco/b0_bench.patch`` applied by
 ``sticky`` run goes on, after a core reset, to the ``elimit`` case, which
 compares 36 frames with the B0 model. It covers updates above ELIMIT, below it
 and equal to it (not suppressed), an ELIMIT write in the middle of an update
-(no effect on that update) and one at least 32 cycles before an update
-starts (applied to it), SKIP after
-each update, STATUS reads stepped one cycle at a time across the set in 17
-suppressed frames (none lost or counted twice, and the bit stays set where the
-read meets the set), two coefficient reads during suppressed updates, which
-wait and return the unchanged W, and PRED_ACTIVE falling after a suppressed
-last update. Every other run passes on B0 with ELIMIT at its reset value.
-No run writes CTRL in the cycle just before ``update_start``, where the
-registered comparison still uses the old ELIMIT; that cycle is covered only by
-the B0 stage's proof of the patch against the B0 RTL's next state.
+(no effect on that update) and one at least 32 cycles before an update starts
+(applied to it), CTRL writes taken one and two cycles before ``update_start``
+(below), SKIP after each update, STATUS reads stepped one cycle at a time
+across the set in 13 suppressed frames (none lost or counted twice, and the
+bit stays set where the read meets the set), two coefficient reads during
+suppressed updates, which wait and return the unchanged W, and PRED_ACTIVE
+falling after a suppressed last update. Every other run passes on B0 with
+ELIMIT at its reset value.
+
+ELIMIT written at the start of an update
+   The SKIP sweep finds the offset of the STATUS read that meets the set, and
+   that read is taken in the ``update_start`` cycle. In frames 26 to 29 the
+   testbench then writes CTRL so that the register file takes the write in the
+   cycle before ``update_start`` (frames 26 and 27) or in the cycle before that
+   (frames 28 and 29). A write crosses to the core one ``hclk`` cycle after its
+   address phase and then takes a read's path, so its offset is counted from
+   that edge. Each write turns the outcome over, from 0x01 to 0xFF or back. The
+   first two must leave their updates as decided (26 suppressed, 27 written) and
+   the last two must apply (28 written, 29 suppressed). The model places the
+   first two after the comparison and the last two before it, and the
+   residuals, ERR_ENERGY and STATUS.SKIP after each update must follow it. The
+   generator checks that each write, moved to the other side of the start,
+   changes between 630 and 1,001 residuals. Where no ``hclk`` edge gives the
+   aimed offset, the testbench first delays the input by up to seven cycles
+   ahead of the frame's boundary, and the samples after it keep the nominal
+   rate. At 7.142 ns no delay is needed. Runs by hand at eleven clock periods
+   from 7.0 to 7.3 ns, nine of which need it, placed every write in its cycle
+   with no mismatch in the ``elimit`` case. Six of them fail earlier, where
+   the ``sticky`` case ends, because the core reset is then asserted on the
+   falling ``clk`` edge at which the testbench checks ``res_data``. That race
+   is the testbench's own, and the nominal period does not meet it.
 
 On the B0 copy of commit d9b49b1 signoff passed design (14 of 14), bench
 (16 of 16), coverage (3 of 3, 99.67% of lines and 98.89% of branches) and
@@ -194,6 +215,18 @@ logic. Hand-made faults of the B0 RTL, each run once on a copy outside the
 repository (the A0 RTL, ELIMIT compared through the update instead of captured
 at its start, a clearing read that beats the set, ``>=`` for ``>``), each
 failed the run.
+
+Three more hand-made faults, each run once on the build copy, move the point at
+which an ELIMIT write stops counting. With ``update_suppress`` loaded from the
+unregistered comparison at ``update_start``, frame 26's update writes, and the
+run fails at the first residual of frame 27 (``residual 3456 is -784, the model
+gives -783``). The bench before these writes passed that fault. With the
+comparison unregistered for SKIP too, STATUS.SKIP also reads zero after frame
+26's update. With the comparison registered twice, the write two cycles before
+frame 28's update no longer applies, and STATUS.SKIP reads one after it. With
+these writes signoff's bench item passed 16 of 16 items (30 s), the ``sticky``
+run with the ``elimit`` case simulating in 0.9 to 1.2 s, and each of the five RTL
+fault cases below still failed a run by hand.
 
 B0's sign-off configuration lists seven fault cases of its own, which its
 faults check plants in a copy of the project and its build. Five are slips in

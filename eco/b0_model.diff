@@ -16,7 +16,18 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  ROOT = Path(__file__).resolve().parent.parent
  CASES = ROOT / 'tests' / 'cases'
-@@ -43,6 +44,8 @@
+@@ -36,13 +37,16 @@
+ 
+ # Event kinds. Writes and checks come before a sample. A placed coefficient write for frame j is
+ # made at a random cycle of one stratum of frame j - 1's schedule, a reload as soon as PRED_ACTIVE
+-# reads zero, racing reads until a given sample, and a saturation read in each frame with one
+-# saturated residual.
+-WRITE, CHECK, STREAM_COEF, RELOAD, RACING, SAT_FRAME = 0, 1, 2, 3, 4, 5
++# reads zero, racing reads until a given sample, a saturation read in each frame with one
++# saturated residual, and a CTRL write that the register file takes a given number of cycles before
++# an update starts.
++WRITE, CHECK, STREAM_COEF, RELOAD, RACING, SAT_FRAME, START_WRITE = 0, 1, 2, 3, 4, 5, 6
+ 
  # strata of a stream coefficient write, from the boundary of frame j - 1
  STRATA = ('multiply pass', 'inverse transform to the next update', 'update', 'after the update')
  
@@ -25,7 +36,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  def ctrl(pred_en, mu, delay, elimit=0xFF):
      return (elimit << 24) | ((delay - 1) << 8) | (mu << 4) | pred_en
-@@ -154,12 +157,13 @@
+@@ -154,12 +158,13 @@
  
  
  class TracedCanceller(Canceller):
@@ -41,7 +52,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.snap()
  
      def snap(self):
-@@ -172,7 +176,9 @@
+@@ -172,7 +177,9 @@
              self.snap()
  
      def frame(self, *args):
@@ -51,7 +62,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.snap()
          return errors
  
-@@ -185,10 +191,11 @@
+@@ -185,10 +192,11 @@
  
  
  class Case:
@@ -64,7 +75,25 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.samples = samples
          self.events = []
          self.model_events = []
-@@ -248,7 +255,7 @@
+@@ -206,6 +214,17 @@
+         if name in ('CTRL', 'NOTCH_CTRL') or name.startswith('NOTCH_C'):
+             self.model_events.append((index, name, value))
+ 
++    def start_write(self, k, cycles, value, delay):
++        """CTRL write taken cycles before frame k's update starts, placed by the testbench from the
++        offset of the SKIP sweep. The model counts writes before sample S for the update, and the
++        write falls between samples S and S + 1, so it goes in before sample S - 1 where it applies
++        and before sample S where it does not."""
++        start = FRAME * (k + 1) - delay + UPDATE_START_SAMPLES
++        index = start - 1 if cycles >= 2 else start
++        self.events.append((FRAME * (k + 1) + 8, cycles, START_WRITE, ADDRESS['CTRL'], word(value, 32), 0))
++        self.model_events.append((index, 'CTRL', value))
++        return index
++
+     def check(self, index, name, value, mask=0xFFFFFFFF):
+         self.events.append((index, 0, CHECK, ADDRESS[name], word(value, 32) & mask, mask))
+ 
+@@ -248,7 +267,7 @@
              if index and address in (ADDRESS['CTRL'],):
                  assert 8 <= index % FRAME <= 100, 'a CTRL write must stay clear of frame boundaries'
          # the frame schedule comes from a first run, which coefficient writes cannot change
@@ -73,7 +102,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.model.run(self.samples, self.model_events)
          last_frame = len(self.model.frames) - 1
  
-@@ -279,7 +286,7 @@
+@@ -279,7 +298,7 @@
                  self.frame_events.append((frame, 'COEF', (bin_index, real, imag)))
              self.reload_frames.append(frame)
  
@@ -82,7 +111,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.residuals = self.model.run(self.samples, self.model_events, self.frame_events)
          assert len(self.model.energies) == len(self.samples) // FRAME
          # frame k's residual pass runs at the boundary of frame k + 1
-@@ -288,7 +295,7 @@
+@@ -288,7 +307,7 @@
  
      def misplaced(self, late_writes, frame_events):
          """Residuals that change when the given writes land in an update span instead."""
@@ -91,7 +120,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          for frame, name, value in late_writes:
              probe.late_writes.setdefault(frame, []).append((name, value))
          residuals = probe.run(self.samples, self.model_events, frame_events)
-@@ -589,6 +596,111 @@
+@@ -589,6 +608,131 @@
      return case
  
  
@@ -142,6 +171,13 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    before = 13 * FRAME + 30
 +    case.write(before, 'CTRL', ctrl(1, mu, delay, limit))
 +    case.write(transient * FRAME + 30, 'CTRL', ctrl(1, mu, delay, transient_limit))
++    # ELIMIT written in the cycle before the updates of frames 26 and 27 start and two cycles before
++    # those of frames 28 and 29, each time to the value that turns the outcome over
++    near_start = []
++    for k, cycles, value in ((26, 1, open_limit), (27, 1, transient_limit), (28, 2, open_limit),
++                             (29, 2, transient_limit)):
++        index = case.start_write(k, cycles, ctrl(1, mu, delay, value), delay)
++        near_start.append((k, cycles, index))
 +    # the last frame is inactive, so PRED_ACTIVE must fall after the suppressed update of frame 34,
 +    # which starts early because frame 35 has no load
 +    stop = 34 * FRAME + 64
@@ -165,19 +201,20 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    assert top[3] and top[3] < limit and skips[3] is False
 +    assert top[7] == limit and skips[7] is False, (top[7], limit)
 +    assert top[11] > limit and skips[11] is False
-+    assert all(skips[k] for k in range(transient, 35)) and skips[35] is None, skips
++    assert all(skips[k] is (k not in (27, 28)) for k in range(transient, 35)) and skips[35] is None, skips
 +
 +    # STATUS.SKIP read after each update up to frame 15; from frame 16 to 33 the bench places its own reads
++    # and the writes near the start
 +    for k in range(1, transient):
 +        case.check(FRAME * (k + 1) + 100, 'STATUS', STATUS_SKIP if skips[k] else 0, STATUS_SKIP)
 +    case.sweep_first = transient
 +
-+    # W stands still through the long transient, so coefficient reads during the suppressed updates of
-+    # frames 19 and 23 wait for the update to end and return the values left by frame 15's update.
-+    # The stream stops while they wait. They must come after the update has started, because one made
-+    # earlier in the span waits for an update that waits for samples.
++    # W stands still in the long transient up to frame 26, so coefficient reads during the suppressed
++    # updates of frames 19 and 23 wait for the update to end and return the values left by frame 15's
++    # update. The stream stops while they wait. They must come after the update has started, because
++    # one made earlier in the span waits for an update that waits for samples.
 +    held = model.updates[15][1]
-+    assert held == model.updates[34][1] and held != model.updates[14][1]
++    assert held == model.updates[26][1] and held != model.updates[14][1]
 +    for frame, bin_index in ((20, 40), (24, 128)):
 +        real, imag = held[bin_index]
 +        assert real or imag
@@ -195,6 +232,18 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        changed = sum(a != b for a, b in zip(other.run(case.samples, case.model_events), case.residuals))
 +        assert changed > 100, (name, changed)
 +        case.notes.append(f'{name} would change {changed} residuals')
++
++    # each write near a start must turn its update over if it lands on the other side of the start
++    for k, cycles, index in near_start:
++        other_side = index + 1 if cycles >= 2 else index - 1
++        moved = [(other_side if (event, name) == (index, 'CTRL') else event, name, value)
++                 for event, name, value in case.model_events]
++        other = Canceller(SECTIONS, 'B0')
++        changed = sum(a != b for a, b in zip(other.run(case.samples, moved), case.residuals))
++        assert other.suppressed[k] is not skips[k] and changed > 100, (k, changed)
++        when = ('', 'one cycle', 'two cycles')[cycles]
++        case.notes.append(f'the write {when} before the update of frame {k} starts would change {changed} '
++                          f'residuals on the other side of the start')
 +    case.notes.append('suppressed updates of frames ' + ' '.join(str(k) for k, skip in enumerate(skips) if skip))
 +    case.interference = None
 +    return case
@@ -203,7 +252,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # output
  
  def hex_file(path, width, values):
-@@ -619,12 +731,21 @@
+@@ -619,12 +763,21 @@
          extra = case.phases
          hex_file(folder / 'phases.hex', 40, [(first << 24) | (last << 8) | delay for first, last, delay in extra])
      saturated = sum(model.saturated)

@@ -83,9 +83,6 @@ Open:
   its load count over the cells' fanout limit of 8, as the ECO's timer counts
   them; sign-off's electrical check counts no diode (it read 6 loads on the
   net that the ECO read at 12 on commit 375b62b's layout).
-- No bench run writes ELIMIT in the cycle just before `update_start`; that
-  cycle rests on the B0 stage's proof of its patch against the B0 RTL's next
-  state (the verification document, section Revision B0).
 - The scan chains are stitched by placement before the clock tree and were not
   reordered after it; hold is met at both corners without that.
 - In the timing ECO's second and third rounds, which sized 8 and 2 cells in

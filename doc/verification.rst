@@ -226,7 +226,12 @@ comparison unregistered for SKIP too, STATUS.SKIP also reads zero after frame
 frame 28's update no longer applies, and STATUS.SKIP reads one after it. With
 these writes signoff's bench item passed 16 of 16 items (30 s), the ``sticky``
 run with the ``elimit`` case simulating in 0.9 to 1.2 s, and each of the five RTL
-fault cases below still failed a run by hand.
+fault cases below still failed a run by hand. On the B0 copy of commit e22ebaf, which holds
+these writes, signoff passed design (14 of 14), bench (16 of 16, 78 s),
+coverage (3 of 3) and mutants (2 of 2) with the figures above, and its faults
+check caught the five RTL fault cases. Its two layout fault cases failed
+there without their fault, since that checkout had no A0 layout to plant them
+in, so they were not run on this bench.
 
 B0's sign-off configuration lists seven fault cases of its own, which its
 faults check plants in a copy of the project and its build. Five are slips in

@@ -50,3 +50,4 @@ make_signoff_b1cd5ac_b0,b0,0.076,0,0.049,0,0,1294140
 clock_plan_375b62b_a0,6_final,0.111,0,0.045,0,0,1291194
 clock_plan_e72c257_a0,6_final,0.111,0,0.042,0,0,1291203
 clock_plan_e72c257_b0,b0,0.111,0,0.042,0,0,1291203
+memory_clock_taps_trial_27450da,6_final,0.013,0,-0.013,0,0,1290768

@@ -123,12 +123,15 @@ hclk   fast    84     0.237, 0.243, 0.248            0.011
 =====  ======  =====  =============================  =========
 
 The ``clk`` sinks include 14 memory clock pins, so its figures are (SRAM). The
-figures are those of the run of commit e72c257 (runs/clock_plan.rst), whose
+figures are those of release 1.2 (runs/, make signoff on commit 7aa59e8), whose
 timing ECO plans the last clock edits on the routed layout's extracted
 arrivals; the specification's budgets (``clk`` skew 0.3 ns, insertion 3.0 ns)
 are met at every corner. The memory clock pins arrive 0.118 ns before to
-0.125 ns after the register mean at slow; ``u_ovl.u_buffer``'s, late behind
-the buffers that keep their slew at 0.15 ns, are the latest sinks.
+0.125 ns after the register mean at slow, and only ``u_bin.u_coef``'s is
+ahead of it. ``u_ovl.u_buffer``'s, late behind the buffers that keep their
+slew at 0.15 ns, are the latest sinks. The specification asks for every
+memory clock pin at or ahead of the mean, and this remains open (runs/,
+Memory clock pins tapped higher up the clk trunk).
 
 ``rst_n`` resets the core domain. It may be asserted at any time and is
 released through the block's own synchronizers. ``hresetn`` resets the AHB
@@ -203,8 +206,8 @@ cell               spare  function
 ``nor2_1``,
 ``or2_1``
 ``nor2_1``,        2      antenna loads (inputs on the net, output
-``and2_1``                open) in the release run's B0; none on
-                          the layout of commit e72c257
+``and2_1``                open) in release 1.1's B0; none in
+                          release 1.2
 =================  =====  ==========================================
 
 ``scripts/count_spares_used.py`` counts them against the limit of 30, and
@@ -221,7 +224,7 @@ the release layout the loads ``spare_8_4_nor2_0`` on ``spare_8_8_flop_scan``
 and ``spare_6_8_and2_0`` on ``b0_skipped_q_n`` took the last two nets from
 245.25 and 290.66 to 9.48 and 12.51 against 200 (runs/, Revision B0: antenna
 loads on free spare gates). The loads count as used spares: B0 then used 27 of
-the 30 allowed. On the layout of commit e72c257, whose timing ECO changed the
+the 30 allowed. In release 1.2, whose timing ECO changed the
 clock tree (runs/, clk skew within budget), two nets were over the ratio after
 the first route, and three jumpers took both under it, so no load was needed:
 B0 uses 25 spares there (22 gates and 3 flops), and five of the limit remain
@@ -280,8 +283,9 @@ Every figure must agree within 5 ps, a tenth of the hold uncertainty.
 ``tests/faults/liberty_fault.sh`` lengthens one setup check of a copy of the
 slow view by 20 ps and expects the comparison to report it.
 
-In the release run (runs/, Release 1.0), and again in the run that signed off
-both revisions (runs/, make signoff on commit b1cd5ac), the read-back of A0's
+In the release run (runs/, Release 1.0), and again in the runs that signed off
+both revisions (runs/, make signoff on commit b1cd5ac, and make signoff on
+commit 7aa59e8), the read-back of A0's
 views and of B0's views each ended with no failure: the abstract and the netlist linked and
 matched the routed database pin by pin, both modes' constraints read, and the
 timing views agreed with the routed block within 5 ps on the nine inputs and

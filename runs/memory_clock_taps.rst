@@ -2,7 +2,7 @@ Memory clock pins tapped higher up the clk trunk (trial)
 =======================================================
 
 The specification asks the memory clock pins to arrive at or ahead of the register mean. On the final
-layout of commit e72c257's run, 10 of the 14 arrive after it at the slow corner (``make clocks``:
+layout of commit e72c257's run, 13 of the 14 arrive after it at the slow corner (``make clocks``:
 ``memory clock pins -0.118 to +0.125 ns from the mean``). A probe session on that layout's final database
 and slow SPEF traced each pin back to the port. Every late pin hangs from a far-sink buffer
 (``clkbuf_cts_far_*``, ``sg13g2_buf_4``) on a leaf net of the south or north tap's tree, and its long wire

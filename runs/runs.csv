@@ -51,3 +51,5 @@ clock_plan_375b62b_a0,6_final,0.111,0,0.045,0,0,1291194
 clock_plan_e72c257_a0,6_final,0.111,0,0.042,0,0,1291203
 clock_plan_e72c257_b0,b0,0.111,0,0.042,0,0,1291203
 memory_clock_taps_trial_27450da,6_final,0.013,0,-0.013,0,0,1290768
+make_signoff_7aa59e8_a0,6_final,0.111,0,0.042,0,0,1291203
+make_signoff_7aa59e8_b0,b0,0.111,0,0.042,0,0,1291203

@@ -15,28 +15,35 @@ update when its error energy exceeds a limit.
 
 The picture is the placement of the closure run (runs/closure_run.rst,
 `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`), whose stages up to
-the route the release run repeated exactly; the routed layout of the release
-run is in runs/routed.png (`scripts/gds_picture.py`).
+the route the release runs repeated exactly; the routed layout of release 1.2
+is in runs/routed.png (`scripts/gds_picture.py`).
 
 ## Status
 
 Both revisions are signed off, and every one of the project's own checks
-passes. `make signoff` on commit e72c257 (runs/clock_plan.rst) gave SIGNOFF
-PASS for A0 (30 checks) and SIGNOFF PASS for B0 (31 checks: frozen 7 of 7, goals 5 of 5, faults 7 of 7), with A0's own
-checks 8 of 8 and B0's 4 of 4. Its timing ECO plans clk's last clock edits on
-the routed layout's extracted arrivals, which brought clk skew to 0.243 ns at
-slow, 0.172 ns at typical and 0.164 ns at fast, against the specification's
-0.3 ns. That run reran the timing ECO and every step after it on the stages
-up to the route of the run from an empty build folder of commit b1cd5ac,
-copied with their stamps, since their inputs have the same hashes in both
-commits; no run of e72c257 from an empty build folder has been made.
+passes. Release 1.2 is commit 7aa59e8 (runs/make_signoff_7aa59e8.rst): one
+`make signoff` without a break from an empty build folder and an empty `HOME`
+(6 h 23 min) gave SIGNOFF PASS for A0 (30 checks) and SIGNOFF PASS for B0 (31
+checks: frozen 7 of 7, goals 5 of 5, faults 7 of 7), with A0's own checks 8 of
+8, B0's 4 of 4 and make's exit status 0. Its timing ECO plans clk's last clock
+edits on the routed layout's extracted arrivals (runs/clock_plan.rst), which
+brought clk skew to 0.243 ns at slow, 0.172 ns at typical and 0.164 ns at
+fast, against the specification's 0.3 ns. A0's final DEF, netlist and SDC are
+equal byte for byte to those of the earlier run of commit e72c257, which had
+rerun the ECO on the route stage of release 1.1.
 
-Release 1.1 is commit b1cd5ac (runs/make_signoff_b1cd5ac.rst): one `make
-signoff` without a break from an empty build folder and an empty `HOME`
-(6 h 04 min) gave SIGNOFF PASS for both revisions, but its ECO left clk skew
-at 0.546 ns at slow, which the project's clock report failed. Release 1.0
-(commit 940976f, runs/release_1_0.rst) signed off A0 only. Every figure below
-comes from the run of e72c257 unless it names another.
+Release 1.1 (commit b1cd5ac, runs/make_signoff_b1cd5ac.rst) gave SIGNOFF PASS
+for both revisions, but its ECO left clk skew at 0.546 ns at slow, which the
+project's clock report failed. Release 1.0 (commit 940976f,
+runs/release_1_0.rst) signed off A0 only. Every figure below comes from the
+release 1.2 run unless it names another.
+
+The commits after release 1.2 add B0 bench writes of ELIMIT that the
+register file takes one and two cycles before `update_start` (the
+verification document, section Revision B0), and records. That bench passed
+the sign-off command's design, bench, coverage and mutants checks on B0's
+copy, and caught the five RTL fault cases of its faults check, but has not
+run in a `make signoff`.
 
 | target | limit | A0 | B0 | run |
 | --- | --- | --- | --- | --- |
@@ -46,8 +53,8 @@ comes from the run of e72c257 unless it names another.
 | setup, func and shift, every corner | 7.142 ns (140 MHz), 40 ns in shift | met; worst +0.111 ns, func at slow 1.08 V 125 C | met; worst +0.111 ns at slow | signoff slack (39 of 39 items each) |
 | hold, func and shift, every corner | 0 | met; worst +0.042 ns at fast | met; worst +0.042 ns at fast | signoff slack |
 | electrical rules | Liberty and SDC slew, capacitance, fanout | 19 of 19 items | 19 of 19 items | signoff electrical |
-| antennas | clean | 0 nets | 0 nets: Metal5 jumpers took both nets over the ratio after the first route (`b0_above_2`, `b0_skipped_q_n`), so no antenna load was needed (the release run needed two, runs/b0_antenna_loads.rst) | signoff antenna, B0 stage |
-| clock trees | skew 0.3 ns and insertion 3.0 ns for clk (specification) | clk insertion 2.433 to 2.676 ns and skew 0.243 ns at slow, 0.172 ns at typical, 0.164 ns at fast (0.546, 0.331 and 0.212 ns in the release run); memory clock pins -0.118 to +0.125 ns from the mean; clock-pin slew at most 0.096 ns; hclk skew 0.016 ns | A0's tree (frozen clock_tree) | `make clocks`, signoff clocks |
+| antennas | clean | 0 nets | 0 nets: Metal5 jumpers took both nets over the ratio after the first route (`b0_above_2`, `b0_skipped_q_n`), so no antenna load was needed (release 1.1 needed two, runs/b0_antenna_loads.rst) | signoff antenna, B0 stage |
+| clock trees | skew 0.3 ns and insertion 3.0 ns for clk (specification) | clk insertion 2.433 to 2.676 ns and skew 0.243 ns at slow, 0.172 ns at typical, 0.164 ns at fast (0.546, 0.331 and 0.212 ns in release 1.1); memory clock pins -0.118 to +0.125 ns from the mean; clock-pin slew at most 0.096 ns; hclk skew 0.016 ns | A0's tree (frozen clock_tree) | `make clocks`, signoff clocks |
 | routing | Metal1 to Metal5, no overflow | 0 global-route overflow, 0 router violations; routing 6 of 6 | 0 router violations; routing 6 of 6 | route, ECO and B0 stages, signoff routing |
 | DRC, LVS | clean | DRC 3 of 3; LVS 13 of 13 | LVS 13 of 13; DRC 3 of 3 | signoff drc, lvs |
 | static IR drop | 3% per rail, fed at the TopMetal2 crossings | ir 2 of 2: 0.126% on VDD, 0.069% on VSS, at 107.4 mW with the bench workload's activity | ir 2 of 2 (0.126%, 0.069%), power 4 of 4 at 107.4 mW | signoff ir, power |
@@ -61,7 +68,7 @@ comes from the run of e72c257 unless it names another.
 Closed: the specification and reference model with the review findings S1
 to S4, the RTL, the bench with its S1, S2 and S4 runs, the constraints of both
 modes, and the flow from synthesis to GDS with the timing ECO in the chain.
-For A0, on the run of e72c257: every check of the sign-off command and all 8
+For A0, on the release 1.2 run: every check of the sign-off command and all 8
 of its own checks, the clk skew budget included (the fourth attempt, after the
 three of runs/clock_skew_causes.rst). For B0, on the same run: its RTL and
 bench, the metal-only stage with a registered comparison (no cell added or
@@ -70,15 +77,13 @@ sign-off command with its seven fault cases, its hand-off views, the spare
 count and the layer XOR.
 
 Open:
-- No `make signoff` of commit e72c257 from an empty build folder has been
-  made. Its run took the stages up to the route from the run of b1cd5ac,
-  whose inputs have the same hashes, and the flow pins its threads so that
-  stages repeat; that a run from empty gives the same route stage rests on
-  this and was not seen for e72c257.
-- The latest clk sinks are the clock pins of the memory `u_ovl.u_buffer`,
-  0.125 ns after the register mean at slow behind the buffers that keep their
-  slew at 0.15 ns; the specification asks memory clock pins to arrive at or
-  ahead of the mean.
+- The specification asks the memory clock pins to arrive at or ahead of the
+  register mean. At slow 13 of the 14 arrive after it, the latest those of
+  `u_ovl.u_buffer` at +0.125 ns, behind far-sink buffers that keep their slew
+  under 0.15 ns. A trial that tapped those buffers higher up the trunk
+  (runs/memory_clock_taps.rst) put every memory pin 0.033 to 0.247 ns ahead
+  of the mean, but raised clk skew to 0.382 ns and missed hold by 0.013 ns at
+  the data inputs of `u_bin.u_coef`, so the flow keeps its plan.
 - The timing ECO moves a net's gates behind a buffer where antenna diodes take
   its load count over the cells' fanout limit of 8, as the ECO's timer counts
   them; sign-off's electrical check counts no diode (it read 6 loads on the
@@ -86,9 +91,10 @@ Open:
 - The scan chains are stitched by placement before the clock tree and were not
   reordered after it; hold is met at both corners without that.
 - In the timing ECO's second and third rounds, which sized 8 and 2 cells in
-  the release run and 18 and 3 in the run of 375b62b, the stage printed
+  release 1.1's run and 18 and 3 in the run of 375b62b, the stage printed
   "wires of 0 nets removed"; in the run of e72c257 the same rounds (19 and 2
-  cells, one buffer inserted) printed 37 and 3 nets. Those layouts pass the
+  cells, one buffer inserted) printed 37 and 3 nets, as
+  did release 1.2's. Those layouts pass the
   routing (6 of 6) and LVS (13 of 13) checks. A session that routed, filled,
   wrote and recorded a database, and one that resized a cell under
   incremental global routing, both kept every wire, so the cause was not

@@ -64,7 +64,8 @@ The databases up to ``4_cts`` are equal byte for byte to those of the run of com
 the DEF and route guides that ``5_grt.odb`` gives are equal, the route log is the same but for its times and
 memory figures, and ``6_route.def`` is equal byte for byte. The timing ECO printed the same lines as in the run
 of commit e72c257 (runs/clock_plan.rst), and A0's final DEF, netlist and SDC are equal byte for byte to that
-run's; the GDS differs only in its header's date. The ECO ended with::
+run's; the GDS differs only in its header's date. B0's stage printed the same lines as that run's, and its
+final DEF, netlist and SDC are equal byte for byte to that run's. The ECO ended with::
 
     clk plan applied: 6 buffers taken out, 25 delay buffers put in
     final slow setup worst 0.111 ns total 0.000 ns

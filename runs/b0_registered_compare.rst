@@ -192,7 +192,8 @@ What failed or was not checked
 - Five antenna nets remain, three of them on the patch's own nets.
 - No bench case writes CTRL in the cycle before ``update_start``. The ``elimit`` case keeps every write at
   least four samples from an update start, and the model steps by samples, so the one-cycle change is covered
-  by the proofs alone.
+  by the proofs alone. The bench of commit e22ebaf writes CTRL in that cycle and in the one before it (the
+  verification document, section Revision B0).
 - The stage's endpoint reports list five paths each, so they leave out one of the six endpoints. The second
   table comes from a session of its own on the same extraction. The stage now lists ten.
 - The B0 database was not proved against the B0 RTL, and sign-off beyond the bench was not run on it. The

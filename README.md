@@ -90,6 +90,16 @@ Open:
   net that the ECO read at 12 on commit 375b62b's layout).
 - The scan chains are stitched by placement before the clock tree and were not
   reordered after it; hold is met at both corners without that.
+- The interface document says that frame k's update starts three `clk`
+  cycles after the edge that accepts a given sample. A probe of the B0 RTL,
+  made while the ELIMIT bench writes were written, saw `update_start` at the
+  fourth edge after it. Whether that is a different way of counting or an
+  error of one cycle in the document was not settled. The bench aims its
+  writes from the STATUS.SKIP sweep and does not rest on that figure.
+- The route stage's databases (`5_grt.odb`, `6_route.odb`) of release 1.2
+  differ in their bytes from those of release 1.1, while the DEF, the route
+  guides and the route log are the same. That the stages repeat rests on the
+  DEF and on the equal final netlists.
 - In the timing ECO's second and third rounds, which sized 8 and 2 cells in
   release 1.1's run and 18 and 3 in the run of 375b62b, the stage printed
   "wires of 0 nets removed"; in the run of e72c257 the same rounds (19 and 2

@@ -91,9 +91,8 @@ Open:
 - The scan chains are stitched by placement before the clock tree and were not
   reordered after it; hold is met at both corners without that.
 - The interface document says that frame k's update starts three `clk`
-  cycles after the edge that accepts a given sample. A probe of the B0 RTL,
-  made while the ELIMIT bench writes were written, saw `update_start` at the
-  fourth edge after it. Whether that is a different way of counting or an
+  cycles after the edge that accepts a given sample. A probe of the B0 RTL in
+  one simulation saw `update_start` at the fourth edge after it. Whether that is a different way of counting or an
   error of one cycle in the document was not settled. The bench aims its
   writes from the STATUS.SKIP sweep and does not rest on that figure.
 - The route stage's databases (`5_grt.odb`, `6_route.odb`) of release 1.2

@@ -215,15 +215,19 @@ Suppressed update
    taken as an unsigned number, is greater than ELIMIT, both as they stood
    in the ``clk`` cycle before that update starts. Every bin then keeps its
    coefficient, so frame k + 1 and later frames are predicted with W as it
-   stood before frame k's update. Equal values do not suppress. The residuals and ERR_ENERGY of every frame are
-   those of the reference model with ``revision='B0'``.
+   stood before frame k's update. Equal values do not suppress. The
+   residuals and ERR_ENERGY of every frame are those of the reference model
+   with ``revision='B0'``.
 Start of the update
-   Only active frames have an update. At the nominal rate, frame k's update
-   starts three ``clk`` cycles after the edge that accepts sample
-   128 (k + 1) - D + 46, with D the delay of frame k + 1. When frame k + 1
-   is inactive, it starts three cycles after the edge that accepts sample
-   128 (k + 1) + 26. The suppression is decided and SKIP is set in that
-   cycle, from the comparison made in the cycle before.
+   Only active frames have an update, and its first cycle is the start
+   cycle. At the nominal rate, the start cycle of frame k's update begins
+   at the fourth rising edge of ``clk`` after the edge that samples
+   ``smp_valid`` high with sample 128 (k + 1) - D + 46, with D the delay of
+   frame k + 1. When frame k + 1 is inactive, the sample is
+   128 (k + 1) + 26 for every D. ERR_ENERGY[31:24] and ELIMIT are compared
+   in the cycle before the start cycle. The edge that ends the start cycle
+   loads the suppression decision from that comparison and sets SKIP, which
+   reads one from the next cycle on.
 Energy compared
    ERR_ENERGY holds frame k's own energy from the end of frame k's residual
    pass until the end of frame k + 1's, and FRAME_COUNT reads k + 1 over the

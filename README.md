@@ -74,7 +74,10 @@ three of runs/clock_skew_causes.rst). For B0, on the same run: its RTL and
 bench, the metal-only stage with a registered comparison (no cell added or
 moved, frozen 7 of 7), its antenna repair in metal, every check of the
 sign-off command with its seven fault cases, its hand-off views, the spare
-count and the layer XOR.
+count and the layer XOR. The interface document's count of cycles from a
+sample to the start of an update was one short; a probe of five bench runs
+on A0 and B0 (150 starts at the nominal rate, runs/update_start_probe.rst)
+measured the fourth edge, and the document now says so.
 
 Open:
 - The specification asks the memory clock pins to arrive at or ahead of the
@@ -90,11 +93,6 @@ Open:
   net that the ECO read at 12 on commit 375b62b's layout).
 - The scan chains are stitched by placement before the clock tree and were not
   reordered after it; hold is met at both corners without that.
-- The interface document says that frame k's update starts three `clk`
-  cycles after the edge that accepts a given sample. A probe of the B0 RTL in
-  one simulation saw `update_start` at the fourth edge after it. Whether that is a different way of counting or an
-  error of one cycle in the document was not settled. The bench aims its
-  writes from the STATUS.SKIP sweep and does not rest on that figure.
 - The route stage's databases (`5_grt.odb`, `6_route.odb`) of release 1.2
   differ in their bytes from those of release 1.1, while the DEF, the route
   guides and the route log are the same. That the stages repeat rests on the

@@ -582,9 +582,12 @@ report_corners final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Rerouted nets and new buffers are judged only once extracted, so misses found there get up to two more rounds,
-# in which failing paths are mended by sizing alone.
+# in which failing setup paths are mended by sizing alone and hold misses at either corner by the resizer's hold
+# repair on the extracted parasitics, since the first round's hold repair reads new clock wires by the placement
+# estimate (a memory clock pin on a new 100 um branch of the register tree missed hold by 0.013 ns at fast).
 for {set round 2} {$round <= 3} {incr round} {
     if {[llength [electrical_misses]] == 0 && $antennas == 0 && [worst_slack -corner slow -max] >= 0.05
+        && [worst_slack -corner slow -min] >= 0 && [worst_slack -corner fast -min] >= 0
         && ![llength [diode_fanout_nets 8]]} {
         break
     }
@@ -597,6 +600,9 @@ for {set round 2} {$round <= 3} {incr round} {
     size_paths
     repair_timing -setup -setup_margin 0.1 -sequence "sizeup"
     hold_spare_flops 0
+    if {[worst_slack -corner slow -min] < 0.02 || [worst_slack -corner fast -min] < 0.02} {
+        repair_timing -hold -hold_margin 0.02 -setup_margin 0.05 -max_buffer_percent 5
+    }
     check_spares
     place_and_route
     extract_stage 6_final

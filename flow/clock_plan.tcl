@@ -141,23 +141,6 @@ proc put_in {names} {
 
 read_spef $build_dir/parasitics_6_route/handoff/${design_name}_slow.spef
 set extracted [arrivals]
-# the input pins of the tree's buffers, for the memory clock pins' nets below
-build_tree
-set buffer_inputs {}
-dict for {name node} $tree {
-    if {[is_buffer [$block findInst $name]]} {
-        dict set buffer_inputs $name/A [find_pin $name/A]
-    }
-}
-proc input_arrivals {} {
-    global buffer_inputs
-    set result {}
-    dict for {name pin} $buffer_inputs {
-        dict set result $name [midway $pin]
-    }
-    return $result
-}
-set extracted_inputs [input_arrivals]
 # the cell delay of each delay buffer, which taking it out saves
 set saves {}
 foreach inst [$block getInsts] {
@@ -168,13 +151,11 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 set estimated [arrivals]
-set estimated_inputs [input_arrivals]
 proc predicted {} {
-    global extracted estimated last_estimate
+    global extracted estimated
     estimate_parasitics -placement
     set result {}
-    set last_estimate [arrivals]
-    dict for {name now} $last_estimate {
+    dict for {name now} [arrivals] {
         dict set result $name [expr {[dict get $extracted $name] + $now - [dict get $estimated $name]}]
     }
     return $result
@@ -215,7 +196,6 @@ foreach inst [$block getInsts] {
     }
 }
 set now [predicted]
-
 lassign [spread $now] first last median
 set low [expr {$median - $window / 2.0}]
 set high [expr {$median + $window / 2.0}]
@@ -304,202 +284,6 @@ for {set round 0} {$round < 8} {incr round} {
     puts [format "clock plan: round %d (%s), %d delay buffers out and %d in, predicted %.3f to %.3f ns, skew %.3f ns" \
         $round $kind $removed $added $first $last [expr {$last - $first}]]
 }
-# Memory clock pins onto register leaf nets, once the registers are balanced. The tree builder gives the memories a tree of their own, behind a
-# chain of delay buffers and far-sink buffers, whose pins arrive up to 0.125 ns after the register mean at the
-# slow corner. A memory clock pin loads its net like a flop (3.8 fF), so each moves to the nearest leaf net of
-# the free-running tree whose registers are predicted inside the window, and ahead of the register mean by the
-# given margin, with room for one more load under the fanout limit. The memory tree that then drives nothing is
-# taken out. A moved pin's prediction starts from its new net's registers as predicted, and adds the estimated
-# difference between the pin and them; the long wires of the memory tree, which the
-# estimate reads slower than routed, no longer enter it.
-proc register_mean {now} {
-    set registers {}
-    dict for {name value} $now {
-        if {![is_macro_pin $name]} {
-            lappend registers $value
-        }
-    }
-    return [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
-}
-proc is_gated {name} {
-    global tree block clock_gate
-    while {$name ne ""} {
-        if {[[[$block findInst $name] getMaster] getName] eq $clock_gate} {
-            return 1
-        }
-        set name [dict get $tree $name parent]
-    }
-    return 0
-}
-proc pin_xy {name} {
-    global sink_pins
-    lassign [[sta::sta_to_db_pin [dict get $sink_pins $name]] getAvgXY] found x y
-    return [list $x $y]
-}
-proc mean_of {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-set memory_margin 0.03
-# the lowest a memory clock pin may go: the specification's skew of 0.3 ns under the latest register, less 0.05 ns
-# that routing the new wires may move it
-set memory_skew 0.25
-set memory_reach 200.0
-set fanout_limit 8
-build_tree
-set mean [register_mean $now]
-lassign [spread [dict filter $now script {name value} {expr {![is_macro_pin $name]}}]] register_first register_last
-set memory_low [expr {$register_last - $memory_skew}]
-set memory_high [expr {$mean - $memory_margin}]
-# candidate nets: the output net of a buffer of the free-running tree, with the registers and tree buffers that
-# it drives as the reference for the arrival there; the current estimate is the last prediction's
-set now_inputs {}
-set estimate_inputs {}
-dict for {name pin} $buffer_inputs {
-    if {[$block findInst [lindex [split $name /] 0]] ne "NULL"} {
-        set value [midway $pin]
-        dict set estimate_inputs $name $value
-        dict set now_inputs $name [expr {[dict get $extracted_inputs $name] + $value - [dict get $estimated_inputs $name]}]
-    }
-}
-set leaves {}
-dict for {name node} $tree {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![is_buffer $inst] || [is_gated $name]
-        || [llength [lsearch -all -inline -glob [dict get $node sinks] *u_macro/*]]} {
-        continue
-    }
-    set net [output_net $inst]
-    set points [list [lrange [$inst getLocation] 0 1]]
-    set predicted_loads {}
-    set estimated_loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set load [db_name $iterm]
-        if {[dict exists $sink_pins $load] && ![is_macro_pin $load]} {
-            lappend predicted_loads [dict get $now $load]
-            lappend estimated_loads [dict get $last_estimate $load]
-        } elseif {[dict exists $now_inputs $load]} {
-            lappend predicted_loads [dict get $now_inputs $load]
-            lappend estimated_loads [dict get $estimate_inputs $load]
-        } else {
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        lappend points [list $x $y]
-    }
-    if {![llength $predicted_loads]} {
-        continue
-    }
-    dict set leaves [$net getName] [list net $net points $points \
-        arrival [mean_of $predicted_loads] estimate [mean_of $estimated_loads]]
-}
-set moved 0
-set unmoved {}
-dict for {name pin} $sink_pins {
-    if {![is_macro_pin $name]} {
-        continue
-    }
-    lassign [pin_xy $name] px py
-    set best ""
-    set best_distance 0
-    dict for {leaf info} $leaves {
-        set arrival [dict get $info arrival]
-        set net [dict get $info net]
-        if {$arrival < $memory_low || $arrival > $memory_high || [llength [$net getITerms]] - 1 >= $fanout_limit} {
-            continue
-        }
-        set distance ""
-        foreach point [dict get $info points] {
-            lassign $point x y
-            set d [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
-            if {$distance eq "" || $d < $distance} {
-                set distance $d
-            }
-        }
-        if {$distance <= $memory_reach && ($best eq "" || $distance < $best_distance)} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        lappend unmoved $name
-        continue
-    }
-    dict set extracted $name [dict get $leaves $best arrival]
-    dict set estimated $name [dict get $leaves $best estimate]
-    set iterm [sta::sta_to_db_pin $pin]
-    $iterm disconnect
-    $iterm connect [dict get $leaves $best net]
-    puts $plan [list move $name $best]
-    puts [format "clock plan: memory clock pin %s to %s, %.0f um away, its loads predicted at %.3f ns" \
-        $name $best $best_distance [dict get $leaves $best arrival]]
-    incr moved
-}
-# the memory tree that drives nothing now, from its ends up
-set dead 0
-while 1 {
-    set found ""
-    dict for {name node} $tree {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL" && [is_buffer $inst]} {
-            set loads 0
-            foreach iterm [[output_net $inst] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    incr loads
-                }
-            }
-            if {!$loads} {
-                set found $name
-                break
-            }
-        }
-    }
-    if {$found eq ""} {
-        break
-    }
-    puts $plan "bypass $found"
-    take_out [$block findInst $found]
-    dict unset tree $found
-    incr dead
-}
-set now [predicted]
-# memory clock pins left on their own tree: the delay buffers above them come out while they are all after the
-# register mean less the margin and none then falls under the lowest place allowed
-set chain 0
-while 1 {
-    build_tree
-    set out {}
-    dict for {name node} $tree {
-        set sinks [dict get $node sinks]
-        if {![dict exists $saves $name] || ![llength $sinks] || [llength [lsearch -all -inline -not -glob $sinks *u_macro/*]]} {
-            continue
-        }
-        lassign [range_of $now $sinks] lo hi
-        if {$lo > $memory_high && $lo - [dict get $saves $name] >= $memory_low} {
-            lappend out $name
-        }
-    }
-    set out [highest $out]
-    if {![llength $out]} {
-        break
-    }
-    foreach name [lrange $out 0 0] {
-        puts $plan "bypass $name"
-        take_out [$block findInst $name]
-        incr chain
-    }
-    set now [predicted]
-}
-incr dead $chain
-puts "clock plan: $chain delay buffers above the memory clock pins left on their tree taken out"
-puts [format "clock plan: %d memory clock pins moved onto register leaf nets (window %.3f to %.3f ns), %d left, %d buffers of their tree taken out" \
-    $moved $memory_low $memory_high [llength $unmoved] $dead]
-foreach name $unmoved {
-    puts "clock plan: memory clock pin $name has no leaf net in reach"
-}
-
 close $plan
 set order [lsort -real -stride 2 -index 1 $now]
 foreach {name value} [concat [lrange $order 0 5] [lrange $order end-5 end]] {
@@ -514,10 +298,4 @@ dict for {name value} $now {
         incr over
     }
 }
-puts "clock plan: [expr {$bypassed + $dead + $removed}] buffers out and $added in, $under sinks left under the window and $over over it"
-set mean [register_mean $now]
-dict for {name value} $now {
-    if {[is_macro_pin $name]} {
-        puts [format "clock plan: memory clock pin %s predicted %.3f ns, %+.3f from the register mean" $name $value [expr {$value - $mean}]]
-    }
-}
+puts "clock plan: [expr {$bypassed + $removed}] buffers out and $added in, $under sinks left under the window and $over over it"

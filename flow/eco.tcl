@@ -43,10 +43,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # The clock edits that flow/clock_plan.tcl plans on the route stage's extracted arrivals, in a session of its own,
 # since it times the slow corner alone and replaces the parasitics with the placement estimate. Delay buffers go
-# in ahead of the pins that the plan names, memory clock pins move to the nets that it names (which may be those
-# of the new delay buffers), then each buffer taken out moves its loads to the net above it, in the plan's order,
-# so that the tree is the plan's; the resizer inserts only before the database's own edits, which it would
-# otherwise stop on (EST-0104).
+# in ahead of the pins that the plan names, then each buffer taken out moves its loads to the net above it; the
+# tree that results is the plan's in either order, and the resizer inserts only before the database's own edits,
+# which it would otherwise stop on (EST-0104).
 proc apply_clock_plan {} {
     global build_dir
     exec env ICC_BUILD=$build_dir openroad -no_init -no_splash -exit -log $build_dir/clock_plan.log \
@@ -59,7 +58,6 @@ proc apply_clock_plan {} {
     foreach line $lines {
         switch -- [lindex $line 0] {
             bypass {}
-            move {}
             trim {
                 set pins {}
                 foreach name [lrange $line 4 end] {
@@ -77,22 +75,6 @@ proc apply_clock_plan {} {
                 error "clock plan: unread line: $line"
             }
         }
-    }
-    # memory clock pins onto the nets that the plan names, which may be those of the delay buffers just put in
-    set moved 0
-    foreach line $lines {
-        if {[lindex $line 0] ne "move"} {
-            continue
-        }
-        set pin [sta::find_pin [lindex $line 1]]
-        set net [$block findNet [lindex $line 2]]
-        if {$pin eq "" || $pin eq "NULL" || $net eq "NULL"} {
-            error "clock plan: no pin or net in $line"
-        }
-        set iterm [sta::sta_to_db_pin $pin]
-        $iterm disconnect
-        $iterm connect $net
-        incr moved
     }
     set removed 0
     foreach line $lines {
@@ -115,7 +97,7 @@ proc apply_clock_plan {} {
         odb::dbNet_destroy $output
         incr removed
     }
-    puts "clk plan applied: $moved memory clock pins moved, $removed buffers taken out, $added delay buffers put in"
+    puts "clk plan applied: $removed buffers taken out, $added delay buffers put in"
 }
 
 # placement and pins before a repair
@@ -582,12 +564,9 @@ report_corners final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Rerouted nets and new buffers are judged only once extracted, so misses found there get up to two more rounds,
-# in which failing setup paths are mended by sizing alone and hold misses at either corner by the resizer's hold
-# repair on the extracted parasitics, since the first round's hold repair reads new clock wires by the placement
-# estimate (a memory clock pin on a new 100 um branch of the register tree missed hold by 0.013 ns at fast).
+# in which failing paths are mended by sizing alone.
 for {set round 2} {$round <= 3} {incr round} {
     if {[llength [electrical_misses]] == 0 && $antennas == 0 && [worst_slack -corner slow -max] >= 0.05
-        && [worst_slack -corner slow -min] >= 0 && [worst_slack -corner fast -min] >= 0
         && ![llength [diode_fanout_nets 8]]} {
         break
     }
@@ -600,9 +579,6 @@ for {set round 2} {$round <= 3} {incr round} {
     size_paths
     repair_timing -setup -setup_margin 0.1 -sequence "sizeup"
     hold_spare_flops 0
-    if {[worst_slack -corner slow -min] < 0.02 || [worst_slack -corner fast -min] < 0.02} {
-        repair_timing -hold -hold_margin 0.02 -setup_margin 0.05 -max_buffer_percent 5
-    }
     check_spares
     place_and_route
     extract_stage 6_final

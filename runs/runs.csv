@@ -53,3 +53,4 @@ clock_plan_e72c257_b0,b0,0.111,0,0.042,0,0,1291203
 memory_clock_taps_trial_27450da,6_final,0.013,0,-0.013,0,0,1290768
 make_signoff_7aa59e8_a0,6_final,0.111,0,0.042,0,0,1291203
 make_signoff_7aa59e8_b0,b0,0.111,0,0.042,0,0,1291203
+memory_clock_leaf_nets_trial_9648887,6_final,0.020,0,0.030,0,0,1290069

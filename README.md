@@ -40,10 +40,13 @@ release 1.2 run unless it names another.
 
 The commits after release 1.2 add B0 bench writes of ELIMIT that the
 register file takes one and two cycles before `update_start` (the
-verification document, section Revision B0), and records. That bench passed
-the sign-off command's design, bench, coverage and mutants checks on B0's
-copy, and caught the five RTL fault cases of its faults check, but has not
-run in a `make signoff`.
+verification document, section Revision B0), a correction of one cycle in
+the interface document, a memory clock attempt that the flow does not keep,
+and records. Their flow files are release 1.2's. The B0 bench passed the
+sign-off command's design, bench, coverage and mutants checks on B0's copy,
+and caught the five RTL fault cases of its faults check. It also ran, 16 of
+16, in B0's sign-off within the `make signoff` of the memory clock attempt
+(runs/memory_clock_leaf_nets.rst), but not in one on release 1.2's layout.
 
 | target | limit | A0 | B0 | run |
 | --- | --- | --- | --- | --- |
@@ -86,7 +89,19 @@ Open:
   under 0.15 ns. A trial that tapped those buffers higher up the trunk
   (runs/memory_clock_taps.rst) put every memory pin 0.033 to 0.247 ns ahead
   of the mean, but raised clk skew to 0.382 ns and missed hold by 0.013 ns at
-  the data inputs of `u_bin.u_coef`, so the flow keeps its plan.
+  the data inputs of `u_bin.u_coef`, so the flow keeps its plan. A second
+  attempt (runs/memory_clock_leaf_nets.rst, change in
+  runs/memory_clock_leaf_nets.patch) moved 13 memory clock pins onto nearby
+  nets of the free-running register tree, took the memories' own tree out,
+  and repaired hold in the timing ECO's later rounds. Run as `make signoff`
+  on release 1.2's route stage, it put all 14 pins 0.015 to 0.109 ns ahead
+  of the mean at slow and 0.021 to 0.082 ns ahead at typical; at fast
+  `u_ovl.u_buffer`'s two pins were 0.005 ns after it. clk skew was 0.273 ns
+  at slow and setup +0.020 ns. Sign-off failed one check, electrical:
+  `u_bin.u_coef` A_DOUT[39] loads 64.71 fF against 64 at slow, a miss that
+  the ECO's two-corner session did not list. So the flow keeps release 1.2's
+  plan. A third attempt would judge the ECO's electrical misses one corner
+  to a session.
 - The timing ECO moves a net's gates behind a buffer where antenna diodes take
   its load count over the cells' fanout limit of 8, as the ECO's timer counts
   them; sign-off's electrical check counts no diode (it read 6 loads on the

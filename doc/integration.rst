@@ -131,7 +131,10 @@ are met at every corner. The memory clock pins arrive 0.118 ns before to
 ahead of it. ``u_ovl.u_buffer``'s, late behind the buffers that keep their
 slew at 0.15 ns, are the latest sinks. The specification asks for every
 memory clock pin at or ahead of the mean, and this remains open (runs/,
-Memory clock pins tapped higher up the clk trunk).
+Memory clock pins tapped higher up the clk trunk, and Memory clock pins on
+the register tree: the second put every pin ahead at slow but its layout
+failed sign-off's electrical check on one memory output, so the flow does
+not use it).
 
 ``rst_n`` resets the core domain. It may be asserted at any time and is
 released through the block's own synchronizers. ``hresetn`` resets the AHB

@@ -157,3 +157,8 @@ B0's branch of the same run made its metal-only stage on that A0 database with 2
 against the limit of 30, where release 1.2's took 25, and the layer XOR was clean on the five layers below
 Metal1. B0's sign-off ran the B0 bench of commit e22ebaf (bench 16 of 16, coverage 3 of 3, mutants 2 of 2) and
 failed electrical on the same pin, which B0 keeps from A0.
+
+B0's sign-off ended at 06:45 with ``SIGNOFF FAIL icc_b0 (not signed off): 30 passed; failed: electrical;
+not applicable: lock, rebuilt, levels`` (frozen 7 of 7, goals 5 of 5, faults 7 of 7, DRC 3 of 3), B0's own
+checks and hand-off read-back passed, and ``make signoff`` ended with exit status 2 for the two failed
+electrical checks.

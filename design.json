@@ -3,6 +3,7 @@
   "files": [
     "rtl/icc_sync.sv",
     "rtl/icc_reset_sync.sv",
+    "rtl/icc_reset_copy.sv",
     "rtl/icc_clock_gate.sv",
     "rtl/icc_sram_2p_256x32.sv",
     "rtl/icc_sram_2p_256x16.sv",

@@ -56,7 +56,7 @@ set_output_delay {*}$ahb_clock -max 3.6 [get_ports {scan_out[7]}]
 set_output_delay {*}$ahb_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # clock domain crossings
-# Every path between clk and hclk ends in a two-flop synchronizer or carries handshake data that is held stable
+# Every path between clk and hclk ends in a synchronizer or carries handshake data that is held stable
 # while the request is in flight, so it is bounded in length instead of timed against either clock.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
@@ -65,7 +65,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # asynchronous core reset
-# rst_n is asserted at any time and released through a reset synchronizer in each domain, so only its length is bounded.
+# rst_n is asserted at any time, released through a reset synchronizer in the core and sampled by a synchronizer on hclk,
+# so only its length is bounded.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
 # an asynchronous input has no edge to hold against
 set_false_path -hold -from [get_ports rst_n]

@@ -10,7 +10,7 @@ if {[info exists ::env(ICC_BUILD)]} {
 } else {
     set build_dir build/icc
 }
-set threads 8
+set threads 12
 
 # kit views, the same ones that sign-off reads
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -86,7 +86,7 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_chains {clk 7 hclk 1}
-set sync_modules {icc_sync icc_reset_sync}
+set sync_modules {icc_sync icc_reset_sync icc_reset_copy}
 
 # floorplan
 # The outline was fixed at RTL freeze: 1.6 to 1 at 53% starting utilization of the frozen netlist,

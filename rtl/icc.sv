@@ -37,14 +37,14 @@ module icc #(
     .rst_n_out (core_rst_n)
   );
 
-  icc_reset_sync u_core_reset_ahb (
+  icc_reset_copy u_core_reset_ahb (
     .clk       (hclk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_reset_n_h)
   );
 
-  icc_reset_sync u_ahb_reset_core (
+  icc_reset_copy u_ahb_reset_core (
     .clk       (clk),
     .rst_n_in  (hresetn),
     .test_mode (test_mode),
@@ -169,11 +169,27 @@ module icc #(
 
   // notch cascade
   logic [NOTCH_SECTIONS-1:0] slot_start;
+  logic [NOTCH_SECTIONS-1:0] cascade_enable;
+  logic [3:0]                cascade_mu;
+  logic [15:0]               cascade_rho;
   logic [15:0]               section_data [NOTCH_SECTIONS+1];
   logic [6:0]                x_delay;
   logic                      x_valid;
 
   assign section_data[0] = sample_data;
+
+  // NOTCH_CTRL is taken once for each accepted sample, so that every section runs the sample with one setting
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cascade_enable <= '0;
+      cascade_mu <= 4'd4;
+      cascade_rho <= 16'h7800;
+    end else if (sample_valid) begin
+      cascade_enable <= notch_en[NOTCH_SECTIONS-1:0];
+      cascade_mu <= notch_mu;
+      cascade_rho <= rho;
+    end
+  end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -185,18 +201,19 @@ module icc #(
 
   for (genvar i = 0; i < NOTCH_SECTIONS; i++) begin : g_notch
     icc_notch u_notch (
-      .clk        (clk),
-      .rst_n      (core_rst_n),
-      .scan_en    (scan_en),
-      .slot_start (slot_start[i]),
-      .u_data     (section_data[i]),
-      .enable     (notch_en[i]),
-      .mu         (notch_mu),
-      .rho        (rho),
-      .c_write    (notch_c_write[i]),
-      .c_wdata    (notch_c_wdata),
-      .c_value    (notch_c_value[i*18 +: 18]),
-      .v_data     (section_data[i+1])
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
+      .sample_accept (sample_valid),
+      .slot_start    (slot_start[i]),
+      .u_data        (section_data[i]),
+      .enable        (cascade_enable[i]),
+      .mu            (cascade_mu),
+      .rho           (cascade_rho),
+      .c_write       (notch_c_write[i]),
+      .c_wdata       (notch_c_wdata),
+      .c_value       (notch_c_value[i*18 +: 18]),
+      .v_data        (section_data[i+1])
     );
   end
 

@@ -40,10 +40,14 @@ module icc_ahb (
   logic await_wdata_next;
 
   // the handshake half also clears while the core domain is in reset
+  // core_reset_n_h is rst_n taken on two hclk edges. The acknowledge, which the core's reset clears, passes
+  // three flops, so its clear never reaches ack_event before this copy has ended the transfer with ERROR.
   assign handshake_rst_n = hresetn & core_reset_n_h;
 
   // acknowledge from the core domain
-  icc_sync u_ack_sync (
+  icc_sync #(
+    .DEPTH (3)
+  ) u_ack_sync (
     .clk   (hclk),
     .rst_n (handshake_rst_n),
     .d     (ack),
@@ -61,8 +65,6 @@ module icc_ahb (
   assign ack_event = ack_sync ^ ack_last;
 
   // transfer decode
-  // core_reset_n_h falls asynchronously, so of the response flops it steers
-  // only hresp, which then acts as the first stage of a synchronizer
   assign error_first = !hreadyout & hresp;
   assign data_wait = !hreadyout & !hresp;
   assign address_phase = hsel & htrans[1] & hready & hreadyout;

@@ -221,15 +221,14 @@ module icc_bin (
   end
 
   // coefficient access, served while no pass or clear owns C
-  // an access waits from the start of an active frame's multiply pass until
-  // that frame's update has written its last bin, so that every host access
-  // falls between two frames
+  // An access waits while an update runs, so that a read never sees a half-updated pair. It does not wait
+  // for the update to start, because that needs the next frame's samples, which may never come.
   assign update_done = update_we & ~(|update_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_hold <= 1'b0;
-    end else if (multiply_active_q) begin
+    end else if (update_start) begin
       coef_hold <= 1'b1;
     end else if (update_done) begin
       coef_hold <= 1'b0;

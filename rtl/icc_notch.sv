@@ -2,6 +2,7 @@ module icc_notch (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        sample_accept,
   input  logic        slot_start,
   input  logic [15:0] u_data,
   input  logic        enable,
@@ -19,7 +20,9 @@ module icc_notch (
   logic        gclk;
 
   logic        write_pending;
+  logic        write_armed;
   logic [17:0] write_value;
+  logic [17:0] armed_value;
 
   logic               active;
   logic [15:0]        rho_slot;
@@ -73,16 +76,33 @@ module icc_notch (
     .gclk    (gclk)
   );
 
-  // coefficient write, held until the next slot takes it
+  // coefficient write
+  // A write waits for the next accepted sample, which copies it into the value that its slot takes, as
+  // NOTCH_CTRL is taken for the whole cascade. A later write then waits for the sample after.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_value <= '0;
+    end else if (c_write) begin
+      write_value <= c_wdata;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
-      write_value <= '0;
-    end else if (c_write) begin
-      write_pending <= 1'b1;
-      write_value <= c_wdata;
-    end else if (slot_cycle[1]) begin
+      write_armed <= 1'b0;
+      armed_value <= '0;
+    end else if (sample_accept) begin
       write_pending <= 1'b0;
+      write_armed <= write_pending | c_write;
+      armed_value <= c_write ? c_wdata : write_value;
+    end else begin
+      if (c_write) begin
+        write_pending <= 1'b1;
+      end
+      if (slot_cycle[1]) begin
+        write_armed <= 1'b0;
+      end
     end
   end
 
@@ -91,17 +111,20 @@ module icc_notch (
   assign coef_sum = {{6{coef[17]}}, coef, 1'b0} + {gradient_step[23], gradient_step} + 25'sd1;
   assign coef_rounded = coef_sum[24:1];
 
+  // c is held within -1.0 to 1.0, where the section is stable for every rho below 1.0
   always_comb begin
-    if (coef_rounded[23:17] == {7{coef_rounded[23]}}) begin
-      coef_updated = coef_rounded[17:0];
+    if (coef_rounded > 24'sd65536) begin
+      coef_updated = 18'sd65536;
+    end else if (coef_rounded < -24'sd65536) begin
+      coef_updated = -18'sd65536;
     end else begin
-      coef_updated = {coef_rounded[23], {17{~coef_rounded[23]}}};
+      coef_updated = coef_rounded[17:0];
     end
   end
 
   always_comb begin
-    if (write_pending) begin
-      coef_next = write_value;
+    if (write_armed) begin
+      coef_next = armed_value;
     end else if (active && gradient_valid) begin
       coef_next = coef_updated;
     end else begin
@@ -206,7 +229,7 @@ module icc_notch (
         coef <= coef_next;
       end
 
-      if (slot_cycle[1] && write_pending) begin
+      if (slot_cycle[1] && write_armed) begin
         gradient_valid <= 1'b0;
       end else if (slot_cycle[6] && active) begin
         gradient_valid <= 1'b1;

@@ -106,9 +106,14 @@ module icc_regs #(
   logic [31:0]               plain_rdata;
 
   // handshake half, cleared by either domain's reset
+  // hreset_n_c is hresetn taken on two clk edges, so the clear of issued and of the strobes that it drives
+  // starts only at a clk edge. The request toggle, which hresetn also clears, passes three flops, so an
+  // outstanding request that the bus reset withdraws is cleared here before it can be captured.
   assign handshake_rst_n = rst_n & hreset_n_c;
 
-  icc_sync u_req_sync (
+  icc_sync #(
+    .DEPTH (3)
+  ) u_req_sync (
     .clk   (clk),
     .rst_n (handshake_rst_n),
     .d     (req),

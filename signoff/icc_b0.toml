@@ -62,28 +62,37 @@ reason = "test_mode bypasses the reset synchronizers, so the pins drive every re
 
 # resets
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes = ["func"]
 from = ["rst_n"]
-reason = "asserted asynchronously and released through icc_reset_sync in the core and the AHB domain"
+to = ["u_core_reset_ahb.*"]
+reason = "the AHB domain samples the core's reset through the two-flop icc_reset_copy, so its effect there starts and ends on hclk edges; the acknowledge that the core's reset clears passes three flops, so the copy has cleared the handshake before that clear could reach the response"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
+from = ["rst_n"]
+reason = "asserted asynchronously and released through icc_reset_sync in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
 from = ["hresetn"]
 to = ["u_ahb_reset_core.*"]
-reason = "released on hclk by the fabric, so it is timed on hclk there, and passed to the core domain through icc_reset_sync"
+reason = "released on hclk by the fabric and sampled in the core domain through the two-flop icc_reset_copy, so the handshake's clear starts on a clk edge and a write is taken whole or not at all; the request toggle that hresetn clears passes three flops, so the copy has cleared the handshake before a withdrawn request could be captured"
 
 # register handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.req_reg"]
-reason = "request toggle from the AHB front end, taken by the two-flop icc_sync in the register file"
+stages = 3
+reason = "request toggle from the AHB front end, taken by the three-flop icc_sync in the register file"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.ack_reg"]
-reason = "acknowledge toggle from the register file, taken by the two-flop icc_sync in the AHB front end"
+stages = 3
+reason = "acknowledge toggle from the register file, taken by the three-flop icc_sync in the AHB front end"
 
 [[crossing]]
 scheme = "qualified"

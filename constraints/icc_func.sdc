@@ -65,8 +65,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # asynchronous core reset
-# rst_n is asserted at any time, released through a reset synchronizer in the core and sampled by a synchronizer on hclk,
-# so only its length is bounded.
+# rst_n is asserted at any time and released through a reset synchronizer, so only its length is bounded.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
 # an asynchronous input has no edge to hold against
 set_false_path -hold -from [get_ports rst_n]

@@ -37,9 +37,10 @@ module icc #(
     .rst_n_out (core_rst_n)
   );
 
+  // the AHB front end sees the core's reset as the core does, after its synchronizer
   icc_reset_copy u_core_reset_ahb (
     .clk       (hclk),
-    .rst_n_in  (rst_n),
+    .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_reset_n_h)
   );

@@ -64,15 +64,14 @@ reason = "test_mode bypasses the reset synchronizers, so the pins drive every re
 [[crossing]]
 scheme = "synchroniser"
 modes = ["func"]
-from = ["rst_n"]
-to = ["u_core_reset_ahb.*"]
-reason = "the AHB domain samples the core's reset through the two-flop icc_reset_copy, so its effect there starts and ends on hclk edges; the acknowledge that the core's reset clears passes three flops, so the copy has cleared the handshake before that clear could reach the response"
+from = ["u_core_reset.stage*"]
+reason = "the AHB domain samples the core's synchronized reset through the two-flop icc_reset_copy, so its effect there starts and ends on hclk edges; the acknowledge that the core's reset clears passes three flops, so the copy has cleared the handshake before that clear could reach the response"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-reason = "asserted asynchronously and released through icc_reset_sync in the core domain"
+reason = "asserted asynchronously and released through icc_reset_sync in the core domain, whose output the AHB domain samples"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -173,7 +173,17 @@ proc output_net {inst} {
     return $net
 }
 
+proc has_loads {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # stitching: scan_in to the first flop, each Q to the next scan data, the last Q through a buffer to scan_out
+set spare_buffers 0
 set handle [open $build_dir/chains.rpt w]
 dict for {index chain} $chains {
     lassign $chain clock ordered
@@ -189,6 +199,21 @@ dict for {index chain} $chains {
     }
     foreach name $ordered {
         set inst [$block findInst $name]
+
+        # A spare flop takes a functional Q through a buffer of its own. Repair holds the spare flops and
+        # cannot buffer in front of them, so it stopped on a functional net with one as a load (RSZ-3006).
+        if {[string match spare_* $name] && [has_loads $net]} {
+            set buffer [odb::dbInst_create $block $buffer_master scan_buffer_$name]
+            set spare_net [odb::dbNet_create $block scan_input_$name]
+            [$buffer findITerm [lindex $buffer_cell 1]] connect $net
+            [$buffer findITerm [lindex $buffer_cell 2]] connect $spare_net
+            lassign [$inst getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net $spare_net
+            incr spare_buffers
+        }
+
         [$inst findITerm SCD] connect $net
         set net [output_net $inst]
     }
@@ -220,6 +245,8 @@ dict for {index chain} $chains {
     puts $handle "chain $index $clock [llength $ordered] [lindex $ordered 0] [lindex $ordered end]"
 }
 close $handle
+
+puts "spare flops behind a buffer: $spare_buffers"
 
 # chain lengths within each clock differ by one at most
 dict for {index chain} $chains {

@@ -88,15 +88,16 @@ AHB-Lite slave
 The slave takes a transfer when ``hsel``, ``htrans[1]`` and ``hready`` are
 high. IDLE and BUSY transfers get a zero-wait OKAY. Every register lives in
 the core domain, so a NONSEQ or SEQ transfer is extended by wait states
-(``hreadyout`` low) while the request crosses to ``clk`` and back, about six
-``hclk`` cycles. A read's request leaves at the end of its address phase, and a
-write's one ``hclk`` cycle later with the data of its data phase. The request
-passes two synchronizer flops and an address capture register in the core
-domain, where reads and writes then take the same number of cycles, and the
-acknowledge a register and two synchronizer flops in the AHB domain, so no
-transfer is shorter than that, the first one after a reset of either domain
-included. The ERROR response takes two cycles: ``hresp`` high with
-``hreadyout`` low, then both high.
+(``hreadyout`` low) while the request crosses to ``clk`` and back. At the
+nominal clocks a read gets 6 or 7 wait states and a write 7 or 8. A read's
+request leaves at the end of its address phase, and a write's one ``hclk``
+cycle later with the data of its data phase. The request passes three
+synchronizer flops and an address capture register in the core domain, where
+reads and writes then take the same number of cycles, and the acknowledge a
+register and three synchronizer flops in the AHB domain, so no transfer is
+shorter than that, the first one after a reset of either domain included. The
+ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low, then
+both high.
 
 ==========================================  ====================================
 transfer                                    response
@@ -104,11 +105,11 @@ transfer                                    response
 32-bit read or write, core out of reset     OKAY after wait states
 hsize other than 3'b010                     ERROR, no register is touched
 any transfer while the core is in reset     ERROR
-core reset asserted while a transfer waits  ERROR
+core reset asserted while a transfer waits  ERROR, or OKAY if its acknowledge
+                                            arrives first (below)
 unmapped address                            OKAY, reads zero, writes ignored
-COEF_RE read or COEF_IM write while C is    OKAY after more wait states, at most
-held (below)                                938 ``hclk`` cycles at the nominal
-                                            input rate
+COEF_RE read or COEF_IM write, C held       OKAY after at most 199 wait states
+                                            (below)
 ==========================================  ====================================
 
 When requests meet
@@ -116,29 +117,30 @@ When requests meet
 
 Coefficient memory
    C is single-port and shared by the bin unit and the AHB path. C is held
-   during the post-reset clear and from the start of an active frame's
-   multiply pass until that frame's update has written its last bin. In the
-   frame schedule of the specification the hold starts in cycle 713 after
-   the frame's boundary (cycle 345 for an active frame that follows an
-   inactive one) and ends with the write in cycle 622 after the next boundary
-   (cycle 470 + 8(D - 1) when the next frame is inactive). A coefficient
-   access (a COEF_RE read or a COEF_IM write) that reaches the core while C
-   is held waits, with ``hreadyout`` low, until the hold ends. Any other
-   coefficient access is done at once, in one cycle of C. Every access
-   therefore falls between the end of one update and the start of the next
-   multiply pass. A written value is the W that the next multiply pass uses,
-   and the update that follows adds its step to it. A read returns W as it
-   stands between two frames, never a half-updated pair.
+   only during the post-reset clear, during each active frame's multiply pass
+   and inverse transform, and from the start of each update until its last
+   write. In the frame schedule of the specification, counted from the
+   boundary of frame k + 1 at the nominal rate, C is held in cycles 360 to 622
+   for the update of frame k and in cycles 713 to 971 for the multiply pass
+   and inverse transform of frame k + 1. When frame k is inactive only the
+   second hold remains, in cycles 345 to 603, and when frame k + 1 is
+   inactive only the first, in cycles 208 + 8(D - 1) to 470 + 8(D - 1). A
+   coefficient access (a COEF_RE read or a COEF_IM write) that reaches the
+   core while C is held waits, with ``hreadyout`` low, until the hold ends.
+   Any other coefficient access is done at once, in one cycle of C.
 
-   The longest wait belongs to an access that reaches the core just as the
-   multiply pass of the first active frame after inactive ones starts. It is
-   held for 1,302 ``clk`` cycles and then crosses back, which at the nominal
-   input rate gives 938 ``hclk`` cycles of wait states at 100 MHz (9.4 us).
-   On a stream of active frames the hold is at most 934 ``clk`` cycles, and
-   the wait at most 676 ``hclk`` cycles (6.8 us). If the input stops while C
-   is held, the update may wait for samples that have not arrived, and the
-   access then waits until they arrive and the update ends, or until a core
-   reset ends it with ERROR.
+   An access therefore lands before a frame's multiply pass, and the frame
+   multiplies by the written W, or between that pass and the frame's update,
+   when the frame has multiplied by the old W and the update adds the frame's
+   step to the written value, or after the update. A read returns W as it
+   stands at that point, never a half-updated pair.
+
+   The longest hold is the update's, 263 ``clk`` cycles, and no hold waits
+   for a sample, so a stopped input never holds an access. An access that
+   reaches the core as the update's hold starts waits for all of it and then
+   crosses back, which gives at most 198 wait states for a COEF_RE read and
+   199 for a COEF_IM write at the nominal clocks (2.0 us). An access during
+   the post-reset clear waits less.
 PRED_EN and PRED_ACTIVE
    The update of the last active frame runs after the boundary that samples
    PRED_EN as zero, and STATUS.PRED_ACTIVE stays one until that update has
@@ -153,9 +155,14 @@ Control writes
    boundary and hold for that frame's passes, including its update. A
    DELAY_M1 write takes effect at the first frame boundary at which the
    predictor is inactive (PRED_EN sampled as zero), so the predictor never
-   runs with a changed delay before it has been disabled. NOTCH_CTRL and
-   NOTCH_C(i) take effect at the next accepted sample. A NOTCH_C(i) write
-   overrides the gradient step of the previous sample. ELIMIT has no effect.
+   runs with a changed delay before it has been disabled. The notch cascade
+   takes NOTCH_CTRL once for each accepted sample, at the second rising edge
+   of ``clk`` after the edge that samples ``smp_valid`` high with it, so
+   every section runs the sample with one setting. A NOTCH_CTRL or
+   NOTCH_C(i) write that the register file has taken before that edge
+   applies to that sample, and a later one to the next. Of two NOTCH_C(i)
+   writes to one section between two samples the later one wins. ELIMIT has
+   no effect.
 Sticky status
    An event (early or dropped sample, saturated residual) in the same cycle as
    a STATUS read that clears its bit leaves the bit set, whatever the read
@@ -165,35 +172,49 @@ ERR_ENERGY and FRAME_COUNT
    Both change together once a frame's residual pass ends, and hold until the
    next one. A read returns the last completed frame's values.
 Reset of the AHB domain alone
-   ``hresetn`` resets the AHB front end at once. A register write that the
-   core has already taken completes with the data that was sent, and one it
-   has not taken is not done, so no register ever receives partial data. A
+   ``hresetn`` resets the AHB front end at once. The core domain takes it
+   through a two-flop synchronizer on ``clk`` and sees its assertion and
+   release two ``clk`` edges later. A register write that the core has taken
+   before then completes whole with the data that was sent, and one it has
+   not taken is not done, so no register ever receives partial data. A
    coefficient access that the core has taken also finishes, and the first
-   transfer after the reset waits until it has, which can take as long as
-   the longest coefficient wait above. The sample path and the frame engine
+   32-bit transfer after the reset waits until it has, at most the longest
+   coefficient wait above. A transfer of another size gets its two-cycle
+   ERROR at once and touches nothing. The sample path and the frame engine
    do not notice.
 Reset of the core domain alone
    ``rst_n`` resets every core register, the notch states and the sequencer,
-   and starts the post-reset clear. A transfer that waits for the core when
-   ``rst_n`` is asserted ends with ERROR. The AHB front end sees the core's
-   reset through a two-flop synchronizer on ``hclk``, so transfers whose
-   address phase lies within three ``hclk`` cycles after ``rst_n`` rises may
-   still get ERROR, and later ones complete.
+   and starts the post-reset clear. The AHB front end samples the core's
+   synchronized reset through a two-flop synchronizer on ``hclk``, so it sees
+   the assertion two ``hclk`` edges after ``rst_n`` falls, and the release two
+   ``hclk`` edges after the core leaves its reset (below). A transfer that
+   waits for the core when ``rst_n`` is asserted ends with the two-cycle
+   ERROR, or completes OKAY with the register's true value if its
+   acknowledge reaches the front end before the reset does. A transfer whose
+   address phase is sampled at or before the second rising edge of ``hclk``
+   after the core leaves its reset gets ERROR, and later ones complete.
 First cycle after a reset
    A transfer in the first ``hclk`` cycle after ``hresetn`` rises is taken and
-   completes normally. The core stays in reset for two more ``clk`` cycles
-   after ``rst_n`` rises, while its reset synchronizer releases, and a sample
-   offered in those cycles is ignored without a flag, because STATUS is still
-   in reset. From the third cycle until the post-reset clear ends (256 cycles
-   later) a sample is dropped with STATUS.DROP.
+   completes normally. The core leaves its reset at the second rising edge
+   of ``clk`` after ``rst_n`` rises, when its reset synchronizer releases. A
+   sample whose ``smp_valid`` is high at the first or second rising edge of
+   ``clk`` after ``rst_n`` rises is ignored without a flag, because STATUS is
+   still in reset. At the third to the 257th edge it is dropped with
+   STATUS.DROP, because the post-reset clear is running, and from the 258th
+   edge on it is accepted.
 
 Reset lengths
 -------------
 
 Each reset must be asserted for at least four cycles of ``clk`` and four of
-``hclk``. That covers the two-flop synchronizers of both domains with one
-cycle of margin, so the other domain's half of the handshake is reset too.
-The resets may be asserted together, in either order, at any time.
+``hclk``, 40 ns at the nominal clocks. The other domain samples each reset on
+its own clock through a two-flop synchronizer, so a reset must last two
+periods of that clock (20 ns for ``rst_n``, 14.3 ns for ``hresetn``) to be
+sampled low at one edge clear of its transitions, whatever its phase. The
+required 40 ns is at least twice that. The synchronizer then clears the other
+domain's half of the handshake at once, the three-flop toggle synchronizers
+included, so their depth adds nothing to the length. The resets may be
+asserted together, in either order, at any time.
 
 Revision B0
 -----------

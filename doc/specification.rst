@@ -125,9 +125,24 @@ the next frame from cycle 970, 54 cycles (5%) before the next boundary at the
 nominal rate.
 
 The load must start at the boundary, because the oldest word of the block is
-overwritten by the next sample eight cycles later. The prediction of frame
-k + 1 waits in the banks for its residual pass at the next boundary, so the
-load of frame k + 2 writes the other half of the banks.
+overwritten by the next sample eight cycles later. It reads O two words at a
+time in 128 reads, and a sample write takes port A of O ahead of a read, so
+the load lasts 131 cycles plus one for each sample written to O while its
+reads are issued. At the nominal rate that is 18 samples and 149 cycles, and
+the sample spacing allows no more. The residual pass reads its 64 pairs of
+desired samples from O in the same way, and lasts 75 cycles plus one for each
+sample written to O while they are read, 10 in the table. The prediction of
+frame k + 1 waits in the banks for its residual pass at the next boundary, so
+the load of frame k + 2 writes the other half of the banks.
+
+The cycles in this section hold at the nominal rate. When fewer samples are
+written to O during the load or the residual pass, because the input pauses,
+that pass ends one cycle earlier for each missing write, and every later pass
+and hold of C starts earlier by as much. A pause of 41 cycles right after the
+boundary's sample, for example, makes FRAME_CYCLES count 595 cycles instead of
+602 for the first active frame after a reset (D = 1). A pass that waits for a
+sample, as the residual pass waits for x(128k + 127), starts later by the
+wait.
 
 When frame k is inactive, its residual pass has no error transform and ends
 in cycle 239, and W is not updated. If frame k + 1 is active, its forward
@@ -135,9 +150,12 @@ transform then runs from cycle 241 to 343, and its multiply pass starts in
 cycle 345 and ends with the inverse transform in cycle 602.
 
 When frame k + 1 is inactive there is no load, forward, multiply or inverse
-pass. The residual pass of frame k then starts in cycle 3 + 8(D - 1), as soon
-as x(128k + 127) is in O. If frame k was active, its error transform, split
-and update follow in the order above, and the update writes its last bin in
+pass. The residual pass of frame k then starts as soon as x(128k + 127) is in
+O, in cycle 2 + 8(D - 1), or in cycle 3 for D = 1, where x(128k + 127) is the
+boundary's own sample. It ends in cycle 87 + 8(D - 1) for every D, because its
+reads meet nine sample writes for D = 1 and ten for a larger D. If frame k was
+active, its error transform, split and update follow in the order above. The
+split ends in cycle 455 + 8(D - 1), and the update writes its last bin in
 cycle 470 + 8(D - 1). The short frame interval that follows a change of D
 (down to 904 cycles, which only happens while the predictor is inactive)
 therefore never meets a full schedule.
@@ -193,12 +211,25 @@ adds, in units of 2^-16:
    acc = (u(n) + u(n-2)) * 2^16 - 2 p3 + 2 p2 - 2 p1
 
 and v(n) = sat16(rnd(acc, 16)). At the start of the next slot,
-c = sat18(c + rnd(g, 12 + NOTCH_MU)). The states then move on:
-u(n-2) = u(n-1), u(n-1) = u(n), v(n-2) = v(n-1), v(n-1) = v(n).
+c = min(max(c + rnd(g, 12 + NOTCH_MU), -2^16), 2^16), so the update keeps c
+within -1.0 to 1.0, where the section is stable for every RHO below 1.0. The
+states then move on: u(n-2) = u(n-1), u(n-1) = u(n), v(n-2) = v(n-1),
+v(n-1) = v(n).
 
-A disabled section passes u(n) unchanged and holds its states and c. A write
-to NOTCH_C(i) replaces c at the next sample, and the gradient of the previous
-sample is then discarded.
+With RHO at its reset value, NOTCH_MU = 4 (the reset value) tracks interferers
+up to about 2,000 LSB through a phase jump of pi, and each doubling of the
+amplitude needs a NOTCH_MU two larger (6 for 4,000 LSB, 8 for 8,000 LSB),
+since the loop gain of a section grows with the square of the amplitude. With
+too small a NOTCH_MU a phase jump drives c to its bound, where it stays and
+lets the interferer pass, and below 0.08 cycles per sample (1.4 MHz), where c
+lies close to the bound, one more step is needed at 0.05 and two at 0.03.
+
+A disabled section passes u(n) unchanged and holds its states, c and the
+gradient of its last enabled sample, which is applied at its next enabled
+sample. The whole cascade takes NOTCH_CTRL (EN, NOTCH_MU and RHO) once for
+each accepted sample, so every section runs a sample with one setting. A write
+to NOTCH_C(i) replaces c of section i from the next sample on, in place of the
+gradient step of the previous sample (interface, Control writes).
 
 Transform
 ---------
@@ -270,9 +301,10 @@ W(k) = sat24(W(k) + rnd(G(k), MU)) per part. MU = 2 (the reset value) suits
 interferers up to about 4,000 LSB, and a larger MU is needed for stronger
 ones, since the loop gain of a bin grows with |A(k)|^2.
 
-Error energy: the 38-bit sum of e(n)^2 over the frame's 128 residuals;
-ERR_ENERGY = sat32(sum / 2^5), so that its top bits rise with the energy and
-never wrap.
+Error energy: the 38-bit sum of e(n)^2 over the frame's 128 residuals.
+ERR_ENERGY = min(floor(sum / 2^5), 2^32 - 1), saturated as an unsigned 32-bit
+number, so that its top bits rise with the energy and never wrap. It reaches
+0xFFFF_FFFF only when all 128 residuals are -32768.
 
 Registers
 ---------
@@ -300,6 +332,9 @@ offset   name         access  reset           fields
                                               i = 0 to NOTCH_SECTIONS - 1
 =======  ============ ======  ==============  ======================================
 
+Bits outside the listed fields read zero, apart from the sign extensions in
+the table, and ignore writes.
+
 CTRL.PRED_EN and CTRL.MU are sampled at every frame boundary and hold for
 that frame's passes. The delay D is DELAY_M1 + 1. It is copied into the
 active delay at a frame boundary only while the predictor is inactive, so a D
@@ -307,13 +342,12 @@ written while the predictor runs takes effect only after it has been
 disabled and is next enabled. ELIMIT has no effect in revision A0 and is read
 back as written.
 
-NOTCH_CTRL fields are sampled at the start of each sample slot. EN bits at and
+The Notch section states when NOTCH_CTRL and NOTCH_C(i) apply. EN bits at and
 above NOTCH_SECTIONS read zero.
 
 STATUS bits 8 to 10 are sticky and clear on read. A read clears the bits that
 it returned as one. An event in the same cycle as the clearing read leaves
-its bit set. READY and PRED_ACTIVE are live. Bit 11 is reserved and reads
-zero.
+its bit set. READY and PRED_ACTIVE are live.
 
 PRED_ACTIVE rises at the first frame boundary that samples PRED_EN as one.
 The update of the last active frame runs after the next boundary, so after a
@@ -324,17 +358,28 @@ PRED_ACTIVE reads zero.
 FRAME_CYCLES holds the largest number of cycles, since the core reset, from a
 frame boundary to the end of the inverse transform of the frame loaded at that
 boundary, when the engine is free for the next frame (cycle 970 in the frame
-schedule). For a boundary without a prediction the count ends when the
-engine's last pass ends, which is earlier.
+schedule). For a boundary without a prediction the count ends with the
+engine's last pass, in cycle 87 + 8(D - 1) after an inactive frame (its
+residual pass) and in cycle 455 + 8(D - 1) after an active frame (the split
+of its error spectrum), which is less than the count of that frame's own
+boundary. The update that the bin unit then finishes is not counted. The
+register follows a count in progress once it exceeds the largest so far, so
+a read during a frame's passes can return a partial count, and it stops at
+0xFFFF.
 
 Coefficient access goes through COEF_ADDR. A write to COEF_RE holds the real
-part. A write to COEF_IM writes {COEF_IM, held COEF_RE} to word COEF_ADDR of
-C. A read of COEF_RE reads word COEF_ADDR of C, returns its real part and
-holds its imaginary part, which a following read of COEF_IM returns. Word k
-of C holds bin k (0 to 128), real part in bits [23:0], imaginary part in
-bits [47:24]. A coefficient access waits, with wait states on AHB, during the
-post-reset clear and from the start of an active frame's multiply pass until
-that frame's update has written its last bin. The interface states the
+part. A write to COEF_IM holds the imaginary part and writes
+{COEF_IM, held COEF_RE} to word COEF_ADDR of C. A read of COEF_RE reads word
+COEF_ADDR of C, returns its real part and holds its imaginary part. A read of
+COEF_IM returns the imaginary part held last, by a COEF_IM write or a COEF_RE
+read. A read of COEF_RE leaves the held real part as it is. Word k of C holds
+bin k (0 to 128), real part in bits [23:0], imaginary part in bits [47:24].
+Words 129 to 255 are storage that the predictor does not use.
+
+C is held during the post-reset clear, during each active frame's multiply
+pass and inverse transform, and from the start of each update until its last
+write. A coefficient access that reaches C while it is held waits, with wait
+states on AHB, until the hold ends. The interface states the hold cycles, the
 outcome and the longest wait.
 
 Resets
@@ -344,11 +389,14 @@ Resets
 through a two-flop synchronizer. ``hresetn`` is released by the fabric
 synchronously to ``hclk`` and resets the AHB front end directly. Each reset
 also reaches the other domain's half of the register handshake through a
-reset synchronizer, so a reset of one domain alone leaves no stale request or
-acknowledge. The handshake's address, write-data and read-data holding
-registers have no functional reset and load only when a transfer is
-accepted, so an access that one domain has accepted completes with the data
-that was sent, or not at all.
+two-flop synchronizer on that domain's clock (``icc_reset_copy``), which has
+no asynchronous clear. The AHB side samples the core's synchronized reset, and
+the core samples ``hresetn``. That half is therefore cleared and released on
+edges of its own clock, and a reset of one domain alone leaves no stale
+request or acknowledge. The handshake's
+address, write-data and read-data holding registers have no functional reset
+and load only when a transfer is accepted, so an access that one domain has
+accepted completes with the data that was sent, or not at all.
 
 Each reset must stay asserted for at least four cycles of each clock.
 
@@ -375,22 +423,24 @@ in shift), the hold uncertainty 0.05 ns, and every cell and net is derated by
 
 The two clocks never meet in a timed path. Every crossing is one of these:
 
-=========================  ==========================================  =====================
-crossing                   structure                                   bound
-=========================  ==========================================  =====================
-request toggle             ``icc_sync`` (two flops) in the core        7.0 ns maximum delay
-acknowledge toggle         ``icc_sync`` (two flops) in the AHB side    7.0 ns maximum delay
-address, direction, data   held from the request until its acknowledge 7.0 ns maximum delay
-read data                  held from the acknowledge to the next       7.0 ns maximum delay
+=========================  ============================================  =====================
+crossing                   structure                                     bound
+=========================  ============================================  =====================
+request toggle             ``icc_sync`` (three flops) in the core        7.0 ns maximum delay
+acknowledge toggle         ``icc_sync`` (three flops) in the AHB side    7.0 ns maximum delay
+address, direction, data   held from the request until its acknowledge   7.0 ns maximum delay
+read data                  held from the acknowledge to the next         7.0 ns maximum delay
                            request
-``rst_n``                  ``icc_reset_sync`` in each domain            7.0 ns maximum delay
-``hresetn`` into the core  ``icc_reset_sync``                           7.0 ns maximum delay
-=========================  ==========================================  =====================
+``rst_n``                  ``icc_reset_sync`` in the core,               7.0 ns maximum delay
+                           ``icc_reset_copy`` in the AHB side
+``hresetn`` into the core  ``icc_reset_copy``                            7.0 ns maximum delay
+=========================  ============================================  =====================
 
-The held words change only while no request is in flight, and the request
-toggle is sampled at least two destination cycles after they settle, so the
-7.0 ns bound (below one ``clk`` period) covers them. Hold is not timed across
-the crossing, because the clocks have no fixed phase.
+The held words change only while no request is in flight, and the other domain
+captures them only when the toggle has passed its three synchronizer flops, at
+least three of its cycles after they settle, so the 7.0 ns bound (below one
+``clk`` period) covers them. Hold is not timed across the crossing, because
+the clocks have no fixed phase.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``icc_clock_gate``, test enable on
 ``scan_en``) stop each notch section between its sample slots, the transform

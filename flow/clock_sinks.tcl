@@ -77,9 +77,27 @@ proc balance_clock_branches {branches} {
             lappend all {*}$sinks
         }
         set target [mean_late_arrival $all]
+        set counts {}
         foreach cell $branches {
             set offset [expr {[mean_late_arrival [dict get $below [get_full_name $cell]]] - $target}]
-            set count [expr {round($offset / $stage_delay)}]
+            lappend counts [list $cell [expr {round($offset / $stage_delay)}]]
+        }
+
+        # Buffers go in before any is taken out, since insert_buffer after a removal in the database
+        # stopped with EST-0104 (inconsistent parasitics state).
+        foreach item $counts {
+            lassign $item cell count
+            set input [get_pins -of_objects $cell -filter "direction==input && (name==A || name==CLK)"]
+            lassign [[sta::sta_to_db_pin $input] getAvgXY] found x y
+            for {} {$count < 0} {incr count} {
+                insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $input \
+                    -buffer_name delaybuf_balance_$added -net_name clknet_balance_$added \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+                incr added
+            }
+        }
+        foreach item $counts {
+            lassign $item cell count
             set input [get_pins -of_objects $cell -filter "direction==input && (name==A || name==CLK)"]
             set db_input [sta::sta_to_db_pin $input]
             for {} {$count > 0} {incr count -1} {
@@ -95,13 +113,6 @@ proc balance_clock_branches {branches} {
                 odb::dbNet_destroy $net
                 $db_input connect $upstream
                 incr removed
-            }
-            lassign [$db_input getAvgXY] found x y
-            for {} {$count < 0} {incr count} {
-                insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $input \
-                    -buffer_name delaybuf_balance_$added -net_name clknet_balance_$added \
-                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-                incr added
             }
         }
     }

@@ -40,13 +40,14 @@ module icc_ahb (
   logic await_wdata_next;
 
   // the handshake half also clears while the core domain is in reset
-  // core_reset_n_h is rst_n taken on two hclk edges. The acknowledge, which the core's reset clears, passes
-  // three flops, so its clear never reaches ack_event before this copy has ended the transfer with ERROR.
+  // core_reset_n_h is the core's reset taken on two hclk edges. The acknowledge, which the core's reset
+  // clears, passes four flops, so its clear never reaches ack_event before this copy has cleared the
+  // handshake, even when the copy's first flop takes the reset one edge after the toggle's and resolves late.
   assign handshake_rst_n = hresetn & core_reset_n_h;
 
   // acknowledge from the core domain
   icc_sync #(
-    .DEPTH (3)
+    .DEPTH (4)
   ) u_ack_sync (
     .clk   (hclk),
     .rst_n (handshake_rst_n),

@@ -111,12 +111,13 @@ module icc_notch (
   assign coef_sum = {{6{coef[17]}}, coef, 1'b0} + {gradient_step[23], gradient_step} + 25'sd1;
   assign coef_rounded = coef_sum[24:1];
 
-  // c is held within -1.0 to 1.0, where the section is stable for every rho below 1.0
+  // c is held one step inside -1.0 to 1.0, where the section is stable for every rho below 1.0. At exactly
+  // 1.0 the rounded rho products put a pole on the unit circle for rho from 0x7F81.
   always_comb begin
-    if (coef_rounded > 24'sd65536) begin
-      coef_updated = 18'sd65536;
-    end else if (coef_rounded < -24'sd65536) begin
-      coef_updated = -18'sd65536;
+    if (coef_rounded > 24'sd65535) begin
+      coef_updated = 18'sd65535;
+    end else if (coef_rounded < -24'sd65535) begin
+      coef_updated = -18'sd65535;
     end else begin
       coef_updated = coef_rounded[17:0];
     end

@@ -107,12 +107,13 @@ module icc_regs #(
 
   // handshake half, cleared by either domain's reset
   // hreset_n_c is hresetn taken on two clk edges, so the clear of issued and of the strobes that it drives
-  // starts only at a clk edge. The request toggle, which hresetn also clears, passes three flops, so an
-  // outstanding request that the bus reset withdraws is cleared here before it can be captured.
+  // starts only at a clk edge. The request toggle, which hresetn also clears, passes four flops, so an
+  // outstanding request that the bus reset withdraws is cleared here before it can be captured, even when
+  // the copy's first flop takes the reset one edge after the toggle's and resolves late.
   assign handshake_rst_n = rst_n & hreset_n_c;
 
   icc_sync #(
-    .DEPTH (3)
+    .DEPTH (4)
   ) u_req_sync (
     .clk   (clk),
     .rst_n (handshake_rst_n),

@@ -49,7 +49,7 @@ reason = "test_mode bypasses the reset synchronizers, so the pins drive every re
 scheme = "synchroniser"
 modes = ["func"]
 from = ["u_core_reset.stage*"]
-reason = "the AHB domain samples the core's synchronized reset through the two-flop icc_reset_copy, so its effect there starts and ends on hclk edges; the acknowledge that the core's reset clears passes three flops, so the copy has cleared the handshake before that clear could reach the response"
+reason = "the AHB domain samples the core's synchronized reset through the two-flop icc_reset_copy, so its effect there starts and ends on hclk edges; the acknowledge that the core's reset clears passes four flops, so the copy has cleared the handshake before that clear could reach the response, even if its first flop takes the reset one edge late and resolves late"
 
 [[crossing]]
 scheme = "reset"
@@ -62,20 +62,20 @@ scheme = "synchroniser"
 modes = ["func"]
 from = ["hresetn"]
 to = ["u_ahb_reset_core.*"]
-reason = "released on hclk by the fabric and sampled in the core domain through the two-flop icc_reset_copy, so the handshake's clear starts on a clk edge and a write is taken whole or not at all; the request toggle that hresetn clears passes three flops, so the copy has cleared the handshake before a withdrawn request could be captured"
+reason = "released on hclk by the fabric and sampled in the core domain through the two-flop icc_reset_copy, so the handshake's clear starts on a clk edge and a write is taken whole or not at all; the request toggle that hresetn clears passes four flops, so the copy has cleared the handshake before a withdrawn request could be captured, even if its first flop takes the reset one edge late and resolves late"
 
 # register handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.req_reg"]
-stages = 3
-reason = "request toggle from the AHB front end, taken by the three-flop icc_sync in the register file"
+stages = 4
+reason = "request toggle from the AHB front end, taken by the four-flop icc_sync in the register file"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.ack_reg"]
-stages = 3
-reason = "acknowledge toggle from the register file, taken by the three-flop icc_sync in the AHB front end"
+stages = 4
+reason = "acknowledge toggle from the register file, taken by the four-flop icc_sync in the AHB front end"
 
 [[crossing]]
 scheme = "qualified"

@@ -88,16 +88,30 @@ AHB-Lite slave
 The slave takes a transfer when ``hsel``, ``htrans[1]`` and ``hready`` are
 high. IDLE and BUSY transfers get a zero-wait OKAY. Every register lives in
 the core domain, so a NONSEQ or SEQ transfer is extended by wait states
-(``hreadyout`` low) while the request crosses to ``clk`` and back. At the
-nominal clocks a read gets 6 or 7 wait states and a write 7 or 8. A read's
-request leaves at the end of its address phase, and a write's one ``hclk``
-cycle later with the data of its data phase. The request passes three
-synchronizer flops and an address capture register in the core domain, where
-reads and writes then take the same number of cycles, and the acknowledge a
-register and three synchronizer flops in the AHB domain, so no transfer is
-shorter than that, the first one after a reset of either domain included. The
-ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low, then
-both high.
+(``hreadyout`` low) while the request crosses to ``clk`` and back. A read's
+request toggle leaves at the ``hclk`` edge that ends its address phase, and a
+write's one ``hclk`` cycle later with the data of its data phase. In the core
+domain the toggle passes four synchronizer flops, the next ``clk`` edge
+captures the address and sets ``issued``, and at the edge after that the
+register file does the access and toggles the acknowledge. The acknowledge
+passes four synchronizer flops in the AHB domain, and ``hreadyout`` rises at
+the next ``hclk`` edge. Reads and writes take the same number of core cycles,
+and no transfer is shorter than this, the first one after a reset of either
+domain included.
+
+==========  =====================  ==========================
+transfer    zero-delay simulation  with the crossing delay
+==========  =====================  ==========================
+read        8 or 9 wait states     8 to 10 wait states
+write       9 or 10 wait states    9 to 11 wait states
+==========  =====================  ==========================
+
+The table holds at the nominal clocks, over every phase between them. Each
+crossing is bounded to 7.0 ns, and the first flop of a synchronizer can take a
+change one edge late, so a toggle can arrive one edge of its destination clock
+later than in a zero-delay simulation. For a plain transfer the two toggles
+together add at most one wait state. The ERROR response takes two cycles:
+``hresp`` high with ``hreadyout`` low, then both high.
 
 ==========================================  ====================================
 transfer                                    response
@@ -108,8 +122,8 @@ any transfer while the core is in reset     ERROR
 core reset asserted while a transfer waits  ERROR, or OKAY if its acknowledge
                                             arrives first (below)
 unmapped address                            OKAY, reads zero, writes ignored
-COEF_RE read or COEF_IM write, C held       OKAY after at most 199 wait states
-                                            (below)
+COEF_RE read or COEF_IM write, C held       OKAY after at most 201 (read) or
+                                            202 (write) wait states (below)
 ==========================================  ====================================
 
 When requests meet
@@ -118,16 +132,30 @@ When requests meet
 Coefficient memory
    C is single-port and shared by the bin unit and the AHB path. C is held
    only during the post-reset clear, during each active frame's multiply pass
-   and inverse transform, and from the start of each update until its last
-   write. In the frame schedule of the specification, counted from the
-   boundary of frame k + 1 at the nominal rate, C is held in cycles 360 to 622
-   for the update of frame k and in cycles 713 to 971 for the multiply pass
-   and inverse transform of frame k + 1. When frame k is inactive only the
-   second hold remains, in cycles 345 to 603, and when frame k + 1 is
-   inactive only the first, in cycles 208 + 8(D - 1) to 470 + 8(D - 1). A
-   coefficient access (a COEF_RE read or a COEF_IM write) that reaches the
-   core while C is held waits, with ``hreadyout`` low, until the hold ends.
-   Any other coefficient access is done at once, in one cycle of C.
+   and inverse transform, and during each update, from the cycle after its
+   ``update_start`` until its last write. A coefficient access (a COEF_RE read
+   or a COEF_IM write) that reaches the bin unit while C is held waits, with
+   ``hreadyout`` low, until the hold ends. Any other coefficient access is
+   done at once, in one cycle of C, in the cycle after it reaches the bin
+   unit.
+
+   In the frame schedule of the specification, counted from the boundary of
+   frame k + 1 at the nominal rate, C is held in cycles 360 to 622 for the
+   update of frame k and in cycles 713 to 971 for the multiply pass and
+   inverse transform of frame k + 1. When frame k is inactive only the second
+   hold remains, in cycles 345 to 603, and when frame k + 1 is inactive only
+   the first, in cycles 208 + 8(D - 1) to 470 + 8(D - 1).
+
+   The update's hold starts two cycles after the update's start in the
+   schedule (cycle 358, in which the first error bin reaches the bin unit).
+   The bin unit's ``update_start`` follows in cycle 359 and sets the hold, the
+   update first reads C in cycle 363, and it writes C for the last time in
+   cycle 622. An access that reaches the bin unit in cycle 359 or earlier is
+   done in C by cycle 360, three cycles before the update's first read, so it
+   lands before the update. The multiply hold is the sequencer's
+   ``multiply_active`` delayed by one cycle. It starts with the multiply pass
+   in cycle 713, ten cycles before the pass first reads C, and its last cycle
+   is 971, one cycle after the inverse transform ends in cycle 970.
 
    An access therefore lands before a frame's multiply pass, and the frame
    multiplies by the written W, or between that pass and the frame's update,
@@ -137,10 +165,12 @@ Coefficient memory
 
    The longest hold is the update's, 263 ``clk`` cycles, and no hold waits
    for a sample, so a stopped input never holds an access. An access that
-   reaches the core as the update's hold starts waits for all of it and then
-   crosses back, which gives at most 198 wait states for a COEF_RE read and
-   199 for a COEF_IM write at the nominal clocks (2.0 us). An access during
-   the post-reset clear waits less.
+   reaches the bin unit in the hold's first cycle waits for all of it and then
+   crosses back. At the nominal clocks a zero-delay simulation gives at most
+   199 wait states for a COEF_RE read and 200 for a COEF_IM write. Here the
+   crossing delay of the request and that of the acknowledge can each add
+   one, so the longest wait is 201 wait states for a read and 202 for a write
+   (2.02 us). An access during the post-reset clear waits less.
 PRED_EN and PRED_ACTIVE
    The update of the last active frame runs after the boundary that samples
    PRED_EN as zero, and STATUS.PRED_ACTIVE stays one until that update has
@@ -155,53 +185,82 @@ Control writes
    boundary and hold for that frame's passes, including its update. A
    DELAY_M1 write takes effect at the first frame boundary at which the
    predictor is inactive (PRED_EN sampled as zero), so the predictor never
-   runs with a changed delay before it has been disabled. The notch cascade
-   takes NOTCH_CTRL once for each accepted sample, at the second rising edge
-   of ``clk`` after the edge that samples ``smp_valid`` high with it, so
-   every section runs the sample with one setting. A NOTCH_CTRL or
-   NOTCH_C(i) write that the register file has taken before that edge
-   applies to that sample, and a later one to the next. Of two NOTCH_C(i)
-   writes to one section between two samples the later one wins. ELIMIT has
-   no effect.
+   runs with a changed delay before it has been disabled. ELIMIT has no
+   effect.
+Notch writes
+   The notch cascade takes NOTCH_CTRL and the written NOTCH_C(i) values once
+   for each accepted sample, at the second rising edge of ``clk`` after the
+   edge that samples ``smp_valid`` high with it, so every section runs the
+   sample with one setting. A NOTCH_CTRL or NOTCH_C(i) write that has
+   completed (``hreadyout`` high at the end of its data phase) before the edge
+   that samples ``smp_valid`` high applies to that sample. A write whose
+   address phase is sampled after that edge applies from a later sample on.
+   For a write in between, either can occur. The rule holds with every
+   crossing delay, because the register file takes a write more than 45 ns
+   after its address phase and more than 50 ns before the transfer completes.
+   Of two NOTCH_C(i) writes to one section between two samples the later one
+   wins.
 Sticky status
    An event (early or dropped sample, saturated residual) in the same cycle as
    a STATUS read that clears its bit leaves the bit set, whatever the read
-   returned, so no event is lost. The read clears only bits that it returned
-   as one.
+   returned. The read clears only bits that it returned as one, so it never
+   clears an event that it has not reported. The exception is a STATUS read
+   that a bus reset cuts short after the core has done it. It has cleared the
+   bits that it returned, and its data are lost, so those events never reach
+   the host (Reset of the AHB domain alone).
 ERR_ENERGY and FRAME_COUNT
    Both change together once a frame's residual pass ends, and hold until the
    next one. A read returns the last completed frame's values.
 Reset of the AHB domain alone
    ``hresetn`` resets the AHB front end at once. The core domain takes it
    through a two-flop synchronizer on ``clk`` and sees its assertion and
-   release two ``clk`` edges later. A register write that the core has taken
-   before then completes whole with the data that was sent, and one it has
-   not taken is not done, so no register ever receives partial data. A
-   coefficient access that the core has taken also finishes, and the first
-   32-bit transfer after the reset waits until it has, at most the longest
-   coefficient wait above. A transfer of another size gets its two-cycle
-   ERROR at once and touches nothing. The sample path and the frame engine
-   do not notice.
+   release two or three ``clk`` edges later. A register write that the core
+   has taken before then completes whole with the data that was sent, and one
+   it has not taken is not done, so no register ever receives partial data. A
+   read that the core has taken is also completed in the core. A STATUS read
+   then clears the sticky bits that it returned, and a COEF_RE read loads the
+   held imaginary part that a later COEF_IM read returns. The data of such a
+   read are lost with the bus reset. A read that the core has not taken has
+   no effect, and a read that waits when ``hresetn`` is asserted can meet
+   either outcome. A coefficient access that the core has taken finishes,
+   and the first 32-bit transfer after the reset waits until it has, at most
+   the longest coefficient wait above. A transfer of another size gets its
+   two-cycle ERROR at once and touches nothing. The sample path and the frame
+   engine do not notice.
 Reset of the core domain alone
    ``rst_n`` resets every core register, the notch states and the sequencer,
    and starts the post-reset clear. The AHB front end samples the core's
    synchronized reset through a two-flop synchronizer on ``hclk``, so it sees
-   the assertion two ``hclk`` edges after ``rst_n`` falls, and the release two
-   ``hclk`` edges after the core leaves its reset (below). A transfer that
-   waits for the core when ``rst_n`` is asserted ends with the two-cycle
-   ERROR, or completes OKAY with the register's true value if its
-   acknowledge reaches the front end before the reset does. A transfer whose
-   address phase is sampled at or before the second rising edge of ``hclk``
-   after the core leaves its reset gets ERROR, and later ones complete.
+   the assertion two or three ``hclk`` edges after ``rst_n`` falls, and the
+   release two or three ``hclk`` edges after the core leaves its reset
+   (below). A transfer that waits for the core when ``rst_n`` is asserted
+   ends with the two-cycle ERROR, or completes OKAY with the register's true
+   value if its acknowledge reaches the front end before the reset does. A
+   transfer whose address phase is sampled at or before the second rising
+   edge of ``hclk`` after the core leaves its reset gets ERROR. One sampled at
+   the third edge gets ERROR or completes, and later ones complete.
 First cycle after a reset
    A transfer in the first ``hclk`` cycle after ``hresetn`` rises is taken and
-   completes normally. The core leaves its reset at the second rising edge
-   of ``clk`` after ``rst_n`` rises, when its reset synchronizer releases. A
-   sample whose ``smp_valid`` is high at the first or second rising edge of
-   ``clk`` after ``rst_n`` rises is ignored without a flag, because STATUS is
-   still in reset. At the third to the 257th edge it is dropped with
-   STATUS.DROP, because the post-reset clear is running, and from the 258th
-   edge on it is accepted.
+   completes normally when the core is out of reset, and gets ERROR while it
+   is in reset. With the crossing delay a read there can take 11 wait
+   states, one more than other reads, because the core's copy of ``hresetn``
+   releases the request synchronizer only two or three ``clk`` edges after
+   ``hresetn`` rises. The core leaves its reset at the second or third rising
+   edge of ``clk`` after ``rst_n`` rises, when its reset synchronizer
+   releases. A sample whose ``smp_valid`` is high at rising edge m of ``clk``
+   after ``rst_n`` rises has the outcome below. Where the table gives two,
+   either can occur.
+
+   ==========  ==========================================================
+   edge m      outcome
+   ==========  ==========================================================
+   1, 2        ignored without a flag, because STATUS is still in reset
+   3           ignored without a flag, or dropped with STATUS.DROP
+   4 to 257    dropped with STATUS.DROP, because the post-reset clear is
+               running
+   258         dropped with STATUS.DROP, or accepted
+   259 on      accepted
+   ==========  ==========================================================
 
 Reset lengths
 -------------
@@ -212,7 +271,7 @@ its own clock through a two-flop synchronizer, so a reset must last two
 periods of that clock (20 ns for ``rst_n``, 14.3 ns for ``hresetn``) to be
 sampled low at one edge clear of its transitions, whatever its phase. The
 required 40 ns is at least twice that. The synchronizer then clears the other
-domain's half of the handshake at once, the three-flop toggle synchronizers
+domain's half of the handshake at once, the four-flop toggle synchronizers
 included, so their depth adds nothing to the length. The resets may be
 asserted together, in either order, at any time.
 

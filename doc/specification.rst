@@ -210,11 +210,18 @@ adds, in units of 2^-16:
 
    acc = (u(n) + u(n-2)) * 2^16 - 2 p3 + 2 p2 - 2 p1
 
-and v(n) = sat16(rnd(acc, 16)). At the start of the next slot,
-c = min(max(c + rnd(g, 12 + NOTCH_MU), -2^16), 2^16), so the update keeps c
-within -1.0 to 1.0, where the section is stable for every RHO below 1.0. The
-states then move on: u(n-2) = u(n-1), u(n-1) = u(n), v(n-2) = v(n-1),
-v(n-1) = v(n).
+and v(n) = sat16(rnd(acc, 16)). The states then move on: u(n-2) = u(n-1),
+u(n-1) = u(n), v(n-2) = v(n-1), v(n-1) = v(n).
+
+The gradient g of sample n is applied at the start of the section's next
+enabled sample,
+
+   c = min(max(c + rnd(g, 12 + NOTCH_MU), -(2^16 - 1)), 2^16 - 1)
+
+with the NOTCH_MU taken for that later sample, because the step is formed in
+the first cycle of its slot. The update keeps c one step inside -1.0 to 1.0,
+where the section is stable for every RHO below 1.0. At exactly 1.0 the
+rounded RHO products can put a pole on the unit circle (for RHO from 0x7F81).
 
 With RHO at its reset value, NOTCH_MU = 4 (the reset value) tracks interferers
 up to about 2,000 LSB through a phase jump of pi, and each doubling of the
@@ -225,11 +232,24 @@ lets the interferer pass, and below 0.08 cycles per sample (1.4 MHz), where c
 lies close to the bound, one more step is needed at 0.05 and two at 0.03.
 
 A disabled section passes u(n) unchanged and holds its states, c and the
-gradient of its last enabled sample, which is applied at its next enabled
-sample. The whole cascade takes NOTCH_CTRL (EN, NOTCH_MU and RHO) once for
-each accepted sample, so every section runs a sample with one setting. A write
-to NOTCH_C(i) replaces c of section i from the next sample on, in place of the
-gradient step of the previous sample (interface, Control writes).
+gradient of its last enabled sample. The whole cascade takes NOTCH_CTRL (EN,
+NOTCH_MU and RHO) once for each accepted sample, so every section runs a
+sample with one setting.
+
+A write to NOTCH_C(i) replaces c of section i at the next accepted sample,
+whether the section is enabled or not, and discards the gradient held from
+its last enabled sample. The section's next enabled sample therefore runs
+with the written c and no step, also when the section is enabled again much
+later. A read of NOTCH_C(i) returns c as it stands, so a write shows only
+after the next accepted sample, and not at all while the input has stopped.
+The interface (Notch writes) states which sample a write reaches.
+
+NOTCH_C(i) accepts any value from -2.0 to just under 2.0, and RHO any value up
+to 0xFFFF. The host must write c strictly inside -1.0 to 1.0 (-65535 to
+65535) and RHO below 0x8000. When c is written outside that range, the section
+uses it as written until its next update brings c within the bound, and a
+disabled section keeps it. A RHO of 1.0 or more puts the poles on or outside
+the unit circle, so the section is unstable.
 
 Transform
 ---------
@@ -299,7 +319,7 @@ Multiply: Y(k) = sat16(rnd(A(k) W(k), 21)) per part, with W a pair of
 Gradient: G(k) = conj(A(k)) E(k) exactly, then
 W(k) = sat24(W(k) + rnd(G(k), MU)) per part. MU = 2 (the reset value) suits
 interferers up to about 4,000 LSB, and a larger MU is needed for stronger
-ones, since the loop gain of a bin grows with |A(k)|^2.
+ones, since the loop gain of a bin grows with the squared magnitude of A(k).
 
 Error energy: the 38-bit sum of e(n)^2 over the frame's 128 residuals.
 ERR_ENERGY = min(floor(sum / 2^5), 2^32 - 1), saturated as an unsigned 32-bit
@@ -377,10 +397,10 @@ bin k (0 to 128), real part in bits [23:0], imaginary part in bits [47:24].
 Words 129 to 255 are storage that the predictor does not use.
 
 C is held during the post-reset clear, during each active frame's multiply
-pass and inverse transform, and from the start of each update until its last
-write. A coefficient access that reaches C while it is held waits, with wait
-states on AHB, until the hold ends. The interface states the hold cycles, the
-outcome and the longest wait.
+pass and inverse transform, and during each update, from the cycle after its
+``update_start`` until its last write. A coefficient access that reaches C
+while it is held waits, with wait states on AHB, until the hold ends. The
+interface states the hold cycles, the outcome and the longest wait.
 
 Resets
 ------
@@ -426,8 +446,8 @@ The two clocks never meet in a timed path. Every crossing is one of these:
 =========================  ============================================  =====================
 crossing                   structure                                     bound
 =========================  ============================================  =====================
-request toggle             ``icc_sync`` (three flops) in the core        7.0 ns maximum delay
-acknowledge toggle         ``icc_sync`` (three flops) in the AHB side    7.0 ns maximum delay
+request toggle             ``icc_sync`` (four flops) in the core         7.0 ns maximum delay
+acknowledge toggle         ``icc_sync`` (four flops) in the AHB side     7.0 ns maximum delay
 address, direction, data   held from the request until its acknowledge   7.0 ns maximum delay
 read data                  held from the acknowledge to the next         7.0 ns maximum delay
                            request
@@ -437,8 +457,8 @@ read data                  held from the acknowledge to the next         7.0 ns 
 =========================  ============================================  =====================
 
 The held words change only while no request is in flight, and the other domain
-captures them only when the toggle has passed its three synchronizer flops, at
-least three of its cycles after they settle, so the 7.0 ns bound (below one
+captures them only when the toggle has passed its four synchronizer flops, at
+least four of its cycles after they settle, so the 7.0 ns bound (below one
 ``clk`` period) covers them. Hold is not timed across the crossing, because
 the clocks have no fixed phase.
 

@@ -8,7 +8,9 @@ Every finding below was shown with a failing case, and the plan and the
 specification were changed as stated. Findings C1 to C3 came from a second
 review of the plan. D1 and D2 were found while the specification was written.
 S1 to S4 came from a review of the frame schedule after the residual and
-update of each frame had moved to the next boundary.
+update of each frame had moved to the next boundary. F1 to F5 were found at
+the ports and in the RTL's structure after the first release, and V1 to V8
+came from a review of the plan as changed for them (second table).
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ update of each frame had moved to the next boundary.
      - ERR_ENERGY as a plain 32-bit sum of 128 squared residuals wraps
        (128 x 8192^2 = 2^33 reads 0), so the B0 suppression never fires when it
        should.
-     - Sum in 38 bits, store sat32(sum / 32).
+     - Sum in 38 bits, store min(sum / 32, 2^32 - 1), unsigned.
      - bench run ``burst`` (saturation), ERR_ENERGY compared with the model
        every frame in ``workload``
    * - R3
@@ -104,11 +106,16 @@ update of each frame had moved to the next boundary.
        request, clears the held address and data before the core writes, so
        the core writes zeros or a mixture to some register.
      - The address, write-data and read-data holding registers have no
-       functional reset and load only when a transfer is accepted. The minimum
-       reset length (four cycles of each clock) covers an access that the
-       other domain has already accepted.
+       functional reset and load only when a transfer is accepted. Each
+       domain takes the other's reset through ``icc_reset_copy``, two flops on
+       its own clock without an asynchronous clear, so the handshake's clear
+       starts on a clock edge and reaches every strobe and multiplexer before
+       the next one. The toggles that a reset clears pass four flops, so the
+       copy clears the handshake before such a toggle can be taken for a
+       request or an acknowledge (F4, F5, V1).
      - bench run ``resets`` (reset swept over every cycle of a write's
-       transfer, register written whole or not at all)
+       transfer, register written whole or not at all), runs/ record of the
+       reset windows in a netlist simulation with delays
    * - C3
      - medium
      - B0 compares ERR_ENERGY with ELIMIT on every bin's write enable, so an
@@ -153,11 +160,12 @@ update of each frame had moved to the next boundary.
        value, after the multiply pass the old W was used for frame j. The
        model took the last, and the bench forced it by pausing the input
        2,600 cycles before each write.
-     - A coefficient access that reaches the core between the start of an
-       active frame's multiply pass and the end of that frame's update waits
-       until the update ends. Every write then lands between an update and
-       the next multiply pass, and the model applies it as an event between
-       two frames. The interface states the longest wait.
+     - C is held during each active frame's multiply pass and inverse
+       transform and during each update, and an access waits while it is
+       held. The interface states the hold cycles and the three places where
+       an access can land, and the model applies a write at the place that
+       its timing allows. A wider hold, from the multiply pass to the end of
+       the update, was dropped for F2.
      - bench runs ``coef`` (two seeds: writes at random cycles of the
        multiply pass, the inverse transform, the update and the gap after it,
        residuals against the model, no write done inside the span, no wait
@@ -185,3 +193,127 @@ update of each frame had moved to the next boundary.
      - bench run ``early_gap`` (a 1,000-cycle gap after x(767): residuals 608
        to 767 leave exactly 1,000 cycles late, values against the model),
        latency figure of ``workload``
+   * - F1
+     - low
+     - NOTCH_CTRL written 3 to 8 cycles after a sample was accepted reached the
+       later sections for that sample and the earlier ones for the next, since
+       each section read the settings in its own slot (three sections, EN
+       cleared: e(12) = -332, the residual of neither setting).
+     - The cascade takes NOTCH_CTRL once for each accepted sample, and a
+       NOTCH_C(i) write waits for the next acceptance.
+     - bench run ``ahb`` (writes placed across the sample slot, each residual
+       against the model's result for one setting)
+   * - F2
+     - high
+     - C was held from an active frame's multiply pass to the end of its
+       update, which needs the next frame's samples. With the input stopped a
+       COEF_RE read held ``hreadyout`` low without bound, and a bus reset did
+       not free it.
+     - C is held only while a pass or an update uses it, so the longest wait
+       is about 200 ``hclk`` cycles whatever the input does.
+     - bench run ``coef`` (reads with the input stopped, the wait bounded, an
+       ID read after a bus reset)
+   * - F3
+     - high
+     - The notch update saturated c at 18 bits, so a phase jump or a strong
+       tone drove c past 1.0, where the section is unstable for every RHO
+       below 1.0, and its output locked at the 16-bit limits.
+     - The update bounds c within -1.0 to 1.0, and the specification gives
+       the NOTCH_MU that tracks an interferer of a given amplitude.
+     - bench run ``sweep`` (a phase jump and a strong tone, c and residuals
+       against the model)
+   * - F4
+     - high
+     - ``hresetn`` cleared the core's handshake half asynchronously, at any
+       phase of ``clk``, so the clear reached the write strobes, a clock
+       gate's enable and the data multiplexers at different times: RHO took a
+       mixture of old and new bits, or a COEF_RE read wrote C.
+     - The core takes ``hresetn`` through ``icc_reset_copy`` (C2).
+     - runs/ record of the reset windows (netlist with annotated delays, the
+       reset within half a nanosecond of the edge)
+   * - F5
+     - high
+     - ``rst_n`` cleared the AHB side's acknowledge synchronizer
+       asynchronously, so ``ack_event`` reached ``hreadyout``, ``hresp`` and
+       the ``hrdata`` enables at different times: an OKAY with mixed read data,
+       or an ERROR of one cycle.
+     - The AHB side samples the core's synchronized reset through
+       ``icc_reset_copy`` (C2).
+     - runs/ record of the reset windows
+
+Review of the changed handshake, hold and notch control
+-------------------------------------------------------
+
+The specification and interface as changed for F1 to F5 were reviewed with
+the requirements alone, by working cases cycle by cycle through resets of
+either domain at every phase of a transfer, coefficient accesses at every
+point of the schedule, and notch writes around the acceptance of a sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 36 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - high
+     - With three toggle flops against two copy flops, an acknowledge that
+       the core's reset cleared could cross on a fast wire while the copy
+       crossed on a slow one, each within the 7.0 ns bound, and the copy's
+       first flop could then resolve an edge late: the waiting read ended
+       OKAY with the previous read's data. The mirror case ran a withdrawn
+       request again after a bus reset.
+     - The toggles pass four flops, so the copy has cleared the handshake by
+       the edge at which such a toggle leaves its synchronizer.
+     - signoff crossings (the structure only; no simulation places the two
+       crossings' delays)
+   * - V2
+     - medium
+     - At c = 1.0 exactly, the rounded RHO products put a pole on the unit
+       circle for RHO from 0x7F81, and the section integrated its rounding
+       error to full scale within 40,000 to 400,000 samples.
+     - c is bounded one step inside, to -(2^16 - 1)..(2^16 - 1).
+     - bench run ``sweep`` (c never past the bound)
+   * - V3
+     - medium
+     - The interface's hold cycles and the schedule table disagreed by one or
+       two cycles at both ends, so an access in those cycles had no single
+       outcome.
+     - One set of cycles, with the update's first read of C three cycles
+       after its hold starts.
+     - bench runs ``coef`` (accesses in every part of the frame)
+   * - V4
+     - medium
+     - The wait-state figures did not follow from any stated structure and
+       held only at zero crossing delay.
+     - The structure is stated, and the figures allow the crossing delay.
+     - bench run ``ahb`` (wait states of every access)
+   * - V5
+     - medium
+     - The register file's take of a notch write is not visible at the ports,
+       and the NOTCH_MU of a held step, a write to a disabled section and the
+       NOTCH_C read-back were unstated.
+     - A port-level rule with an either-outcome window, and the three rules.
+     - bench run ``ahb`` (notch writes across the sample slot)
+   * - V6
+     - low
+     - NOTCH_C accepts -2.0 to 2.0 and RHO up to 0xFFFF, and the outcome of
+       a value outside the stable range was not stated.
+     - Stated as a host rule with its outcome; no clamp on writes.
+     - not covered
+   * - V7
+     - medium
+     - Exact edge counts were stated across crossings whose first flop can
+       take a change one edge late.
+     - Two or three edges, and either-outcome windows at the first transfer
+       and sample after a reset.
+     - bench run ``resets``
+   * - V8
+     - low
+     - A read that the core had taken when ``hresetn`` asserted cleared
+       STATUS bits or reloaded the held imaginary part with no reply.
+     - Stated in the interface, with the sticky-status rule.
+     - not covered

@@ -276,7 +276,8 @@ point of the schedule, and notch writes around the acceptance of a sample.
        circle for RHO from 0x7F81, and the section integrated its rounding
        error to full scale within 40,000 to 400,000 samples.
      - c is bounded one step inside, to -(2^16 - 1)..(2^16 - 1).
-     - bench run ``sweep`` (c never past the bound)
+     - bench run ``sweep`` (c never past 1.0, residuals against the model
+       with the bound)
    * - V3
      - medium
      - The interface's hold cycles and the schedule table disagreed by one or

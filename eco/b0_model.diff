@@ -11,15 +11,15 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  sys.path.insert(0, str(Path(__file__).resolve().parent))
  
--from icc_model import Canceller, Notch  # noqa: E402
-+from icc_model import UPDATE_START_ALONE, UPDATE_START_SAMPLES, Canceller, Notch  # noqa: E402
+-from icc_model import C_LIMIT, Canceller, Notch, sat  # noqa: E402
++from icc_model import C_LIMIT, UPDATE_START_ALONE, UPDATE_START_SAMPLES, Canceller, Notch, sat  # noqa: E402
  
  ROOT = Path(__file__).resolve().parent.parent
  CASES = ROOT / 'tests' / 'cases'
-@@ -36,13 +37,16 @@
+@@ -36,9 +37,10 @@
  
- # Event kinds. Writes and checks come before a sample. A placed coefficient write for frame j is
- # made at a random cycle of one stratum of frame j - 1's schedule, a reload as soon as PRED_ACTIVE
+ # Event kinds. Writes and checks come before a sample. A placed coefficient write is made at a
+ # random cycle of one stratum of the schedule from a boundary, a reload as soon as PRED_ACTIVE
 -# reads zero, racing reads until a given sample, and a saturation read in each frame with one
 -# saturated residual.
 -WRITE, CHECK, STREAM_COEF, RELOAD, RACING, SAT_FRAME = 0, 1, 2, 3, 4, 5
@@ -28,15 +28,18 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +# an update starts.
 +WRITE, CHECK, STREAM_COEF, RELOAD, RACING, SAT_FRAME, START_WRITE = 0, 1, 2, 3, 4, 5, 6
  
- # strata of a stream coefficient write, from the boundary of frame j - 1
- STRATA = ('multiply pass', 'inverse transform to the next update', 'update', 'after the update')
+ # A notch write placed a given number of clk edges from a sample's acceptance, and a coefficient read
+ # with the input stopped in a multiply pass.
+@@ -48,6 +50,8 @@
+ # j's update, the last two before frame j + 1's multiply pass
+ STRATA = ('in the multiply pass', 'between the multiply pass and the update', 'in the update', 'after the update')
  
 +STATUS_SKIP = 1 << 11
 +
  
  def ctrl(pred_en, mu, delay, elimit=0xFF):
      return (elimit << 24) | ((delay - 1) << 8) | (mu << 4) | pred_en
-@@ -154,12 +158,13 @@
+@@ -159,11 +163,12 @@
  
  
  class TracedCanceller(Canceller):
@@ -44,7 +47,6 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 -        super().__init__(SECTIONS)
 +    def __init__(self, bins=(), revision='A0'):
 +        super().__init__(SECTIONS, revision)
-         self.late_writes = {}
          self.notches = [TracedNotch() for _ in range(SECTIONS)]
          self.bins = bins
          self.snapshots = []
@@ -52,7 +54,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.snap()
  
      def snap(self):
-@@ -172,7 +177,9 @@
+@@ -176,16 +181,19 @@
              self.snap()
  
      def frame(self, *args):
@@ -61,8 +63,6 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        self.updates.append((before, list(self.coef)))
          self.snap()
          return errors
- 
-@@ -185,10 +192,11 @@
  
  
  class Case:
@@ -75,7 +75,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.samples = samples
          self.events = []
          self.model_events = []
-@@ -206,6 +214,17 @@
+@@ -203,6 +211,17 @@
          if name in ('CTRL', 'NOTCH_CTRL') or name.startswith('NOTCH_C'):
              self.model_events.append((index, name, value))
  
@@ -93,7 +93,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      def check(self, index, name, value, mask=0xFFFFFFFF):
          self.events.append((index, 0, CHECK, ADDRESS[name], word(value, 32) & mask, mask))
  
-@@ -248,7 +267,7 @@
+@@ -246,7 +265,7 @@
              if index and address in (ADDRESS['CTRL'],):
                  assert 8 <= index % FRAME <= 100, 'a CTRL write must stay clear of frame boundaries'
          # the frame schedule comes from a first run, which coefficient writes cannot change
@@ -102,7 +102,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.model.run(self.samples, self.model_events)
          last_frame = len(self.model.frames) - 1
  
-@@ -279,7 +298,7 @@
+@@ -277,7 +296,7 @@
                  self.frame_events.append((frame, 'COEF', (bin_index, real, imag)))
              self.reload_frames.append(frame)
  
@@ -111,16 +111,16 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.residuals = self.model.run(self.samples, self.model_events, self.frame_events)
          assert len(self.model.energies) == len(self.samples) // FRAME
          # frame k's residual pass runs at the boundary of frame k + 1
-@@ -288,7 +307,7 @@
+@@ -286,7 +305,7 @@
  
-     def misplaced(self, late_writes, frame_events):
-         """Residuals that change when the given writes land in an update span instead."""
+     def misplaced(self, frame_events):
+         """Residuals that change when the coefficient writes land as frame_events give."""
 -        probe = TracedCanceller()
 +        probe = TracedCanceller(revision=self.revision)
-         for frame, name, value in late_writes:
-             probe.late_writes.setdefault(frame, []).append((name, value))
          residuals = probe.run(self.samples, self.model_events, frame_events)
-@@ -589,6 +608,131 @@
+         return sum(a != b for a, b in zip(residuals, self.residuals))
+ 
+@@ -777,6 +796,131 @@
      return case
  
  
@@ -252,7 +252,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # output
  
  def hex_file(path, width, values):
-@@ -619,12 +763,21 @@
+@@ -811,13 +955,22 @@
          extra = case.phases
          hex_file(folder / 'phases.hex', 40, [(first << 24) | (last << 8) | delay for first, last, delay in extra])
      saturated = sum(model.saturated)
@@ -270,7 +270,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    parser = argparse.ArgumentParser()
 +    parser.add_argument('--revision', choices=('A0', 'B0'), default='A0')
 +    revision = parser.parse_args().revision
-     builders = (workload, resets, coefficients, delays, early_gap, burst, sweep, sticky, white)
+     builders = (workload, resets, coefficients, delays, early_gap, burst, sweep, sticky, white, notch_timing, notch_jump,
+                 notch_strong, coef_stop)
 +    if revision == 'B0':
 +        builders = (elimit,)
      print('interference over the last eight frames of each case, from a run on the interference alone')
@@ -279,7 +280,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 diff -ruN a/model/icc_model.py b/model/icc_model.py
 --- a/model/icc_model.py
 +++ b/model/icc_model.py
-@@ -168,6 +168,14 @@
+@@ -179,6 +179,14 @@
          self.sections = sections
  
  
@@ -294,8 +295,8 @@ diff -ruN a/model/icc_model.py b/model/icc_model.py
  class Canceller:
      """Sample-level model. Register writes are events applied before a given sample.
  
-@@ -175,7 +183,10 @@
-     the multiply pass of frame j, where the block places every coefficient write.
+@@ -187,7 +195,10 @@
+     multiply pass of frame j and its update, which then adds its step to the written value.
      """
  
 -    def __init__(self, sections=4):
@@ -306,7 +307,7 @@ diff -ruN a/model/icc_model.py b/model/icc_model.py
          self.sections = sections
          self.regs = Registers(sections)
          self.notches = [Notch() for _ in range(sections)]
-@@ -186,6 +197,9 @@
+@@ -198,6 +209,9 @@
          self.frames = []
          self.saturated = []
          self.clipped = []
@@ -316,7 +317,7 @@ diff -ruN a/model/icc_model.py b/model/icc_model.py
          self.delay_active = 1
          self.next_frame = 1
          self.pending = [(0, 0, self.regs.mu, 1)]
-@@ -221,7 +235,9 @@
+@@ -236,7 +250,9 @@
          schedule = {}
          for index, name, value in events:
              schedule.setdefault(index, []).append((name, value))
@@ -326,7 +327,7 @@ diff -ruN a/model/icc_model.py b/model/icc_model.py
              self.pending_c = {}
              for name, value in schedule.get(n, []):
                  self.write(name, value)
-@@ -252,6 +268,22 @@
+@@ -267,6 +283,22 @@
          self.pending.append((k, enable, mu, delay))
          self.next_frame += 1
  
@@ -349,7 +350,7 @@ diff -ruN a/model/icc_model.py b/model/icc_model.py
      def frame(self, k, enable, mu, delay):
          for name, value in self.frame_writes.pop(k, []):
              self.write(name, value)
-@@ -277,9 +309,14 @@
+@@ -294,9 +326,14 @@
              errors.append(e)
              total += e * e
          self.residuals.extend(errors)

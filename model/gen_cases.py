@@ -6,7 +6,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from icc_model import Canceller, Notch  # noqa: E402
+from icc_model import C_LIMIT, Canceller, Notch, sat  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / 'tests' / 'cases'
@@ -21,8 +21,8 @@ SECTIONS = 3
 
 # Cycles from a frame boundary until the update of the frame before it has written its last bin
 # (specification, Frame schedule). A coefficient write made with the stream paused must come
-# later than this after an active frame, because a write inside an active frame's span waits for
-# the update, which needs the next boundary.
+# later than this after an active frame. An earlier one lands before that frame's update, which the
+# model runs only once the frame's last sample is in.
 UPDATE_END = 623
 
 # cycles of paused input before such a write
@@ -34,14 +34,19 @@ ADDRESS = {
     'FRAME_CYCLES': 0x024, 'NOTCH_C0': 0x040, 'NOTCH_C1': 0x044, 'NOTCH_C2': 0x048,
 }
 
-# Event kinds. Writes and checks come before a sample. A placed coefficient write for frame j is
-# made at a random cycle of one stratum of frame j - 1's schedule, a reload as soon as PRED_ACTIVE
+# Event kinds. Writes and checks come before a sample. A placed coefficient write is made at a
+# random cycle of one stratum of the schedule from a boundary, a reload as soon as PRED_ACTIVE
 # reads zero, racing reads until a given sample, and a saturation read in each frame with one
 # saturated residual.
 WRITE, CHECK, STREAM_COEF, RELOAD, RACING, SAT_FRAME = 0, 1, 2, 3, 4, 5
 
-# strata of a stream coefficient write, from the boundary of frame j - 1
-STRATA = ('multiply pass', 'inverse transform to the next update', 'update', 'after the update')
+# A notch write placed a given number of clk edges from a sample's acceptance, and a coefficient read
+# with the input stopped in a multiply pass.
+NOTCH_PLACED, STOP_READ = 7, 8
+
+# strata of a stream coefficient write, from the boundary of frame j: the first two land before frame
+# j's update, the last two before frame j + 1's multiply pass
+STRATA = ('in the multiply pass', 'between the multiply pass and the update', 'in the update', 'after the update')
 
 
 def ctrl(pred_en, mu, delay, elimit=0xFF):
@@ -156,7 +161,6 @@ class TracedNotch(Notch):
 class TracedCanceller(Canceller):
     def __init__(self, bins=()):
         super().__init__(SECTIONS)
-        self.late_writes = {}
         self.notches = [TracedNotch() for _ in range(SECTIONS)]
         self.bins = bins
         self.snapshots = []
@@ -175,13 +179,6 @@ class TracedCanceller(Canceller):
         errors = super().frame(*args)
         self.snap()
         return errors
-
-    # a write that lands after frame k's multiply pass and before its update, which a misplaced
-    # write would do
-    def update(self, k, a, errors, mu):
-        for name, value in self.late_writes.pop(k, []):
-            self.write(name, value)
-        super().update(k, a, errors, mu)
 
 
 class Case:
@@ -221,10 +218,11 @@ class Case:
         self.model_events.append((index, 'COEF', (bin_index, real, imag)))
 
     def stream_coefficient(self, frame, bin_index, real, imag, stratum):
-        """Write issued by the testbench at a random cycle of a stratum of frame - 1's schedule, with
-        the stream running. It must land between frame - 1's update and frame's multiply pass."""
+        """Write issued by the testbench at a random cycle of a stratum of frame's schedule, with the
+        stream running. In the multiply pass it waits for the pass to end, in the update for the
+        update to end, and otherwise it is done at once."""
         self.stream_writes.append((frame, bin_index, real, imag, stratum))
-        self.frame_events.append((frame, 'COEF', (bin_index, real, imag)))
+        self.frame_events.append(landing(frame, stratum, 'COEF', (bin_index, real, imag)))
 
     def reload(self, index, words):
         """After sample index the testbench waits for PRED_ACTIVE to read zero and writes words at
@@ -265,8 +263,8 @@ class Case:
             self.events.append((self.boundary(frame), last, RACING, 0, 0, 0))
 
         for frame, bin_index, real, imag, stratum in self.stream_writes:
-            assert self.active(frame - 1) and frame <= last_frame
-            self.events.append((self.boundary(frame - 1), stratum, STREAM_COEF, bin_index, word(real, 24),
+            assert self.active(frame) and frame < last_frame
+            self.events.append((self.boundary(frame), stratum, STREAM_COEF, bin_index, word(real, 24),
                                 word(imag, 24)))
 
         # a reload lands before the first inactive frame after its sample
@@ -286,13 +284,26 @@ class Case:
         self.completed = self.model.next_frame - 1
         return self
 
-    def misplaced(self, late_writes, frame_events):
-        """Residuals that change when the given writes land in an update span instead."""
+    def misplaced(self, frame_events):
+        """Residuals that change when the coefficient writes land as frame_events give."""
         probe = TracedCanceller()
-        for frame, name, value in late_writes:
-            probe.late_writes.setdefault(frame, []).append((name, value))
         residuals = probe.run(self.samples, self.model_events, frame_events)
         return sum(a != b for a, b in zip(residuals, self.residuals))
+
+
+def landing(frame, stratum, name, value):
+    """Frame event of a coefficient write issued in a stratum of frame's schedule."""
+    if stratum < 2:
+        return (frame, name, value, 'update')
+    return (frame + 1, name, value)
+
+
+def neighbours(event):
+    """The landing points just before and just after a frame event's, in the order of the passes."""
+    frame, name, value, *point = event
+    if point:
+        return (frame, name, value), (frame + 1, name, value)
+    return (frame - 1, name, value, 'update'), (frame, name, value, 'update')
 
 
 def rms(values):
@@ -366,7 +377,7 @@ def coefficients():
     # one write a frame, cycling through the strata of the schedule
     strong = (39, 40, 47, 67)
     writes = []
-    for i, frame in enumerate(range(12, 28)):
+    for i, frame in enumerate(range(11, 27)):
         real = rng.choice((-1, 1)) * rng.randrange(1 << 17, 1 << 20)
         imag = rng.choice((-1, 1)) * rng.randrange(1 << 17, 1 << 20)
         writes.append([frame, (i + i // 4) % len(strong), real, imag, i % len(STRATA)])
@@ -382,8 +393,8 @@ def coefficients():
         case.check(29 * FRAME + 40, 'COEF_IM', signed32(imag, 24))
     case.write(30 * FRAME + 40, 'CTRL', ctrl(1, 1, 6))
 
-    # Every write must show at the ports if it lands an update early or a multiply pass late, or
-    # the run tests nothing. A write whose bin hides either moves to the next strong bin.
+    # Every write must show at the ports if it lands one pass early or one pass late, or the run
+    # tests nothing. A write whose bin hides either moves to the next strong bin.
     while True:
         case.stream_writes = []
         case.frame_events = []
@@ -394,23 +405,24 @@ def coefficients():
         case.run()
         notes = []
         for write in writes:
-            frame, choice, real, imag, _ = write
+            frame, choice, real, imag, stratum = write
             value = (strong[choice % len(strong)], real, imag)
-            others = [e for e in case.frame_events if e != (frame, 'COEF', value)]
-            early = case.misplaced([(frame - 1, 'COEF', value)], others)
-            late = case.misplaced([(frame, 'COEF', value)], others)
+            event = landing(frame, stratum, 'COEF', value)
+            others = [e for e in case.frame_events if e != event]
+            early, late = (case.misplaced(others + [moved]) for moved in neighbours(event))
             if early == 0 or late == 0:
-                assert choice < 2 * len(strong), f'no bin shows the write for frame {frame}'
+                assert choice < 2 * len(strong), f'no bin shows the write in frame {frame}'
                 write[1] += 1
                 break
-            notes.append(f'bin {value[0]} for frame {frame}: {early} residuals change if it lands an update '
-                         f'early, {late} a multiply pass late')
+            notes.append(f'bin {value[0]} written {STRATA[stratum]} of frame {frame}: {early} residuals change if '
+                         f'it lands one pass early, {late} one pass late')
         else:
             break
     case.notes += notes
     frame = case.reload_frames[0]
     others = [e for e in case.frame_events if e[0] != frame]
-    early = case.misplaced([(frame - 1, name, value) for f, name, value in case.frame_events if f == frame], others)
+    early = case.misplaced(others + [(frame - 1, name, value, 'update') for f, name, value, *_ in case.frame_events
+                                     if f == frame])
     assert early > 0, early
     case.notes.append(f'the reload landed in the last update changes {early} residuals')
     case.interference = interference
@@ -589,6 +601,182 @@ def white():
     return case
 
 
+# NOTCH_CTRL and NOTCH_C(i) written against the acceptance of a sample
+
+class NotchSplit(Canceller):
+    """NOTCH_CTRL taken by each section on its own: the sections in early take the value written
+    before sample index + 1 already for sample index."""
+
+    def __init__(self, index, value, early):
+        super().__init__(SECTIONS)
+        for i in early:
+            self.notches[i].step = self.section_step(self.notches[i].step, i, index, value)
+
+    @staticmethod
+    def section_step(step, i, index, value):
+        count = [0]
+
+        def split_step(u, enable, mu, rho, c_write=None):
+            if count[0] == index:
+                enable, mu, rho = (value >> i) & 1, (value >> 8) & 15, value >> 16
+            count[0] += 1
+            return step(u, enable, mu, rho, c_write)
+        return split_step
+
+
+def notch_timing():
+    rng = random.Random(1010)
+    base = notch_ctrl(0b111, 4, 0x7400)
+    changed = notch_ctrl(0, 6, 0x685D)
+    flush = notch_ctrl(0b111, 4, 0)
+    base_c = [centre(AM_HZ), centre(FM_HZ), centre(SWEEP_HZ)]
+    new_c = [centre(TONE_HZ), centre(ALIEN_HZ), centre(5.0e6)]
+    kinds = ['NOTCH_CTRL'] + [f'NOTCH_C{i}' for i in range(SECTIONS)]
+    trials = [(offset, name) for offset in range(-20, 5) for name in kinds]
+
+    # Each trial starts from zero states: a burst of samples around the placed write, then zeros.
+    # With RHO at zero a section has no feedback, so a few zeros clear its states, which the rounding
+    # would otherwise leave in a small limit cycle. The writes around the burst come between samples
+    # with the input stopped, so they land before the next sample.
+    lead, before, after, quiet, flush_length = 8, 6, 6, 2, 8
+    span = before + 1 + after + quiet + flush_length
+    frames = -(-(lead + len(trials) * span + OUTPUT_LAG) // FRAME)
+    samples = [0] * (frames * FRAME)
+    case = Case('notch_timing', samples, frames)
+    for i in range(SECTIONS):
+        case.write(0, f'NOTCH_C{i}', base_c[i])
+    case.write(0, 'NOTCH_CTRL', base)
+    case.trials = []
+    placed = []
+    for t, (offset, name) in enumerate(trials):
+        start = lead + t * span
+        index = start + before
+        for n in range(start, index + after + 1):
+            samples[n] = rng.choice((-1, 1)) * rng.randrange(500, 3000)
+        value = changed if name == 'NOTCH_CTRL' else new_c[int(name[-1])]
+        case.events.append((index, word(offset, 16), NOTCH_PLACED, ADDRESS[name], word(value, 32), 0))
+        placed.append((index, name, value))
+        clear = index + after + 1 + quiet
+        case.write(clear, 'NOTCH_CTRL', flush)
+        for i in range(SECTIONS):
+            case.write(clear + flush_length, f'NOTCH_C{i}', base_c[i])
+        case.write(clear + flush_length, 'NOTCH_CTRL', base)
+        case.trials.append((index, clear + flush_length - 1))
+
+    # both orders of every trial, and every other trial in the second order, which must change only
+    # the residuals of those trials
+    plain = list(case.model_events)
+
+    def residuals(late):
+        events = plain + [(index + (t in late), name, value) for t, (index, name, value) in enumerate(placed)]
+        return TracedCanceller().run(samples, events)
+
+    case.model_events = plain + [(index, name, value) for index, name, value in placed]
+    case.run()
+    every = set(range(len(trials)))
+    case.alternate = residuals(every)
+    first, second = case.residuals, case.alternate
+    inside = set()
+    for t, (index, last) in enumerate(case.trials):
+        assert first[index] != second[index], f'trial {t} does not show its order at sample {index}'
+        inside.update(range(index, last + 1))
+    assert all(first[n] == second[n] for n in range(len(first)) if n not in inside)
+    mixed = residuals({t for t in every if t % 2})
+    assert all(mixed[n] == (second if any(a <= n <= b for a, b in case.trials[1::2]) else first)[n]
+               for n in range(len(mixed))), 'the trials are not independent'
+
+    # NOTCH_CTRL taken by some sections for one sample and by the others for the next must match
+    # neither order over the trial
+    for t, (index, name, value) in enumerate(placed):
+        if name != 'NOTCH_CTRL':
+            continue
+        last = case.trials[t][1]
+        for split in range(1, SECTIONS):
+            for early in (range(split), range(split, SECTIONS)):
+                events = plain + [(i + 1, n, v) for i, n, v in placed]
+                model = NotchSplit(index, value, early)
+                result = model.run(samples, events)
+                window = slice(index, last + 1)
+                assert result[window] != first[window] and result[window] != second[window], (t, split)
+    case.notes.append(f'{len(trials)} placed writes at offsets -20 to 4, each seen at its own sample in both orders; '
+                      f'NOTCH_CTRL split between the sections matches neither order')
+    case.interference = None
+    return case
+
+
+# tracking limits of a notch section
+
+class UnboundedNotch(TracedNotch):
+    """A section whose c is held only by the 18-bit saturation of its update."""
+
+    @staticmethod
+    def bounded(c):
+        return sat(c, 18)
+
+
+def rails(values):
+    return sum(v in (-32768, 32767) for v in values)
+
+
+def notch_case(name, samples):
+    case = Case(name, samples, len(samples) // FRAME)
+    case.write(0, 'NOTCH_CTRL', notch_ctrl(0b001, 4, 0x7800))
+    case.run()
+    history = case.model.notches[0].history
+    assert max(abs(c) for c in history) == C_LIMIT and rails(case.residuals) == 0
+
+    # with c held only by the saturation of its update the same case must show it
+    unbounded = TracedCanceller()
+    unbounded.notches = [UnboundedNotch() for _ in range(SECTIONS)]
+    residuals = unbounded.run(samples, case.model_events)
+    worst = max(abs(c) for c in unbounded.notches[0].history)
+    stuck = rails(residuals)
+    assert worst > 1 << 16 and stuck > len(samples) // 2, (worst, stuck)
+    case.notes.append(f'c spans {min(history)} to {max(history)}; held by the saturation alone it reaches '
+                      f'{worst} ({worst / 65536:.4f}) in magnitude and {stuck} residuals sit at the rails')
+    case.interference = None
+    return case
+
+
+def notch_jump():
+    # c settles near 0.876 on the tone, then its phase turns over and the gradient drives c up to 1.0
+    return notch_case('notch_jump', [round(4000 * math.sin(2 * math.pi * 0.08 * n + (math.pi if n >= 800 else 0)))
+                                     for n in range(18 * FRAME)])
+
+
+def notch_strong():
+    # A strong tone drives c past 1.0 while it converges from zero. Moved to 0.45 cycles a sample, where
+    # cos(w0) is -0.951, it then drives c past -1.0.
+    return notch_case('notch_strong', [round(8000 * math.sin(2 * math.pi * (0.05 if n < 1024 else 0.45) * n))
+                                       for n in range(12 * FRAME)])
+
+
+# coefficient reads with the input stopped in a multiply pass
+
+def coef_stop():
+    rng = random.Random(1111)
+    frames = 8
+    data, interference = tone_channel(rng, frames * FRAME)
+    case = Case('coef_stop', adc(add(data, interference)), frames)
+    case.write(0, 'CTRL', ctrl(1, 5, 1))
+    case.run()
+
+    # The input stops 100 samples after the boundaries of frames 3 and 5, inside their multiply passes.
+    # The update of the frame needs its last sample, so C must not be held for it while the input is
+    # stopped. The second read is cut short by a bus reset.
+    for frame, bin_index, cut in ((3, 40, 0), (5, 39, 1)):
+        boundary = frame * FRAME - 1
+        stop = boundary + 101
+        early = Canceller(SECTIONS)
+        early.run(case.samples[:stop], case.model_events)
+        real, imag = early.coef[bin_index]
+        assert (real, imag) != (0, 0)
+        case.events.append((stop, boundary, STOP_READ, bin_index | cut << 8, word(real, 24), word(imag, 24)))
+        case.notes.append(f'input stopped after sample {stop - 1}; coefficient {bin_index} reads ({real}, {imag})')
+    case.interference = interference
+    return case
+
+
 # output
 
 def hex_file(path, width, values):
@@ -612,9 +800,13 @@ def emit(case):
         extra = model.snapshots
         hex_file(folder / 'snapshots.hex', 72, [(u << 56) | (b << 48) | (word(im, 24) << 24) | word(re, 24)
                                                for u, b, (re, im) in extra])
-    if case.name == 'sweep':
+    if case.name in ('sweep', 'notch_jump', 'notch_strong'):
         extra = model.notches[0].history
         hex_file(folder / 'notch.hex', 18, extra)
+    if case.name == 'notch_timing':
+        extra = case.trials
+        hex_file(folder / 'alternate.hex', 16, case.alternate)
+        hex_file(folder / 'trials.hex', 32, [(first << 16) | last for first, last in extra])
     if case.name == 'delay':
         extra = case.phases
         hex_file(folder / 'phases.hex', 40, [(first << 24) | (last << 8) | delay for first, last, delay in extra])
@@ -624,7 +816,8 @@ def emit(case):
 
 
 def main():
-    builders = (workload, resets, coefficients, delays, early_gap, burst, sweep, sticky, white)
+    builders = (workload, resets, coefficients, delays, early_gap, burst, sweep, sticky, white, notch_timing, notch_jump,
+                notch_strong, coef_stop)
     print('interference over the last eight frames of each case, from a run on the interference alone')
     print(f'{"case":<11} {"samples":>7} {"frames":>6} {"input":>10} {"residual":>9} {"removed":>8} {"notches":>8}')
     for build in builders:

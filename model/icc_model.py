@@ -125,6 +125,12 @@ def real_spectrum(block):
     return split(transform(packed))
 
 
+# c is held one step inside -1.0 to 1.0 by its update, where a section with rho below 1.0 is stable.
+# At exactly 1.0 the rounded rho products put a pole on the unit circle for RHO from 0x7F81. A host
+# write may still set any 18-bit value, which the next update brings back into that range.
+C_LIMIT = (1 << 16) - 1
+
+
 class Notch:
     def __init__(self):
         self.c = 0
@@ -132,15 +138,16 @@ class Notch:
         self.u2 = 0
         self.v1 = 0
         self.v2 = 0
-        self.gradient = 0
+        self.gradient = None
 
     def step(self, u, enable, mu, rho, c_write=None):
         if c_write is not None:
             self.c = sat(c_write, 18)
-            self.gradient = 0
+            self.gradient = None
         if not enable:
             return u
-        self.c = sat(self.c + rnd(self.gradient, 12 + mu), 18)
+        if self.gradient is not None:
+            self.c = self.bounded(self.c + rnd(self.gradient, 12 + mu))
         r2 = rnd(rho * rho, 15)
         rc = sat(rnd(rho * self.c, 15), 18)
         p1 = r2 * self.v2
@@ -154,6 +161,10 @@ class Notch:
         self.v2 = self.v1
         self.v1 = v
         return v
+
+    @staticmethod
+    def bounded(c):
+        return min(max(c, -C_LIMIT), C_LIMIT)
 
 
 class Registers:
@@ -171,8 +182,9 @@ class Registers:
 class Canceller:
     """Sample-level model. Register writes are events applied before a given sample.
 
-    Coefficient writes can also be frame events, applied between the update of frame j - 1 and
-    the multiply pass of frame j, where the block places every coefficient write.
+    Coefficient writes can also be frame events, applied where a host access lands in the frame
+    schedule: before the multiply pass of frame j (after the update of frame j - 1), or between the
+    multiply pass of frame j and its update, which then adds its step to the written value.
     """
 
     def __init__(self, sections=4):
@@ -191,6 +203,7 @@ class Canceller:
         self.pending = [(0, 0, self.regs.mu, 1)]
         self.pending_c = {}
         self.frame_writes = {}
+        self.update_writes = {}
 
     def write(self, name, value):
         r = self.regs
@@ -215,9 +228,11 @@ class Canceller:
 
     def run(self, samples, events=(), frame_events=()):
         """samples: 14-bit signed ADC values; events: (sample index, register, value);
-        frame_events: (frame, 'COEF', (bin, real, imaginary))."""
-        for frame, name, value in frame_events:
-            self.frame_writes.setdefault(frame, []).append((name, value))
+        frame_events: (frame, 'COEF', (bin, real, imaginary)) before the frame's multiply pass, or
+        (frame, 'COEF', (bin, real, imaginary), 'update') after it and before the frame's update."""
+        for frame, name, value, *point in frame_events:
+            writes = self.update_writes if point == ['update'] else self.frame_writes
+            writes.setdefault(frame, []).append((name, value))
         schedule = {}
         for index, name, value in events:
             schedule.setdefault(index, []).append((name, value))
@@ -265,6 +280,8 @@ class Canceller:
             for m in range(64, 128):
                 prediction.append(z[m][0])
                 prediction.append(z[m][1])
+        for name, value in self.update_writes.pop(k, []):
+            self.write(name, value)
         errors = []
         total = 0
         saturated = False

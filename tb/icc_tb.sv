@@ -5,6 +5,7 @@ module icc_tb;
 
   real  clk_period = 7.142;
   real  hclk_period = 10.0;
+  real  hclk_start = 2.3;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
@@ -16,7 +17,7 @@ module icc_tb;
   end
 
   initial begin
-    #2.3;
+    #(hclk_start);
     forever #(hclk_period / 2.0) hclk = ~hclk;
   end
 
@@ -122,8 +123,13 @@ module icc_tb;
     $readmemh({case_folder, "/energies.hex"}, energies, 0, frame_total - 1);
     $readmemh({case_folder, "/events.hex"}, events, 0, event_count - 1);
     if (name == "coef") $readmemh({case_folder, "/snapshots.hex"}, snapshots, 0, extra_count - 1);
-    if (name == "sweep") $readmemh({case_folder, "/notch.hex"}, notch_history, 0, extra_count - 1);
+    if (name == "sweep" || name == "notch_jump" || name == "notch_strong") begin
+      $readmemh({case_folder, "/notch.hex"}, notch_history, 0, extra_count - 1);
+    end
     if (name == "delay") $readmemh({case_folder, "/phases.hex"}, phases, 0, extra_count - 1);
+    if (name == "notch_timing") load_trials();
+    // the orders of the notch trials change the frame energies, which the model gives for one order
+    compare_energies = name != "notch_timing";
     next_event = 0;
     for (int i = 0; i < event_count; i++) if (events[i][87:80] == STREAM_COEF) placed_writes++;
     $display("case %s: %0d samples, %0d frames, %0d events", name, counts[0], frame_total, event_count);
@@ -141,9 +147,30 @@ module icc_tb;
 
   // core reset history, for judging the responses of transfers near a reset
 
-  real core_down [64];
-  real core_up [64];
+  real core_down [256];
+  real core_up [256];
   int  core_resets = 0;
+
+  function automatic real clk_rise_after(input real when);
+    return ($floor(when / clk_period + 0.5) + 0.5) * clk_period;
+  endfunction
+
+  function automatic real hclk_rise_after(input real when);
+    real first;
+    first = hclk_start + hclk_period / 2.0;
+    return first + ($floor((when - first) / hclk_period) + 1.0) * hclk_period;
+  endfunction
+
+  // The core leaves its reset at the second or third clk edge after rst_n rises. Address phases up to
+  // the second hclk edge after that get ERROR, and one at the third edge may. A release within a
+  // picosecond of a clk edge may be taken at that edge or the next.
+  function automatic real error_window_end(input real up, input int edges);
+    real when;
+    when = up;
+    repeat (edges) when = clk_rise_after(when);
+    repeat (edges) when = hclk_rise_after(when);
+    return when;
+  endfunction
 
   function automatic bit judge(input response_t response, input real address_time, input real done_time,
                                input logic [11:0] address);
@@ -152,7 +179,7 @@ module icc_tb;
     real window;
     must_error = 0;
     may_error = 0;
-    // the AHB side sees rst_n through a two-flop synchronizer on hclk
+    // the AHB side sees the assertion of rst_n through a two-flop synchronizer on hclk
     window = 3.0 * hclk_period + 0.01;
     if (response == ABORTED) return 0;
     for (int i = 0; i < core_resets; i++) begin
@@ -162,7 +189,9 @@ module icc_tb;
         must_error = 1;
       end else if (address_time < core_down[i] && done_time > core_down[i]) begin
         may_error = 1;
-      end else if (address_time > core_up[i] && address_time <= core_up[i] + window) begin
+      end else if (address_time > core_up[i] && address_time <= error_window_end(core_up[i] - 0.002, 2) + 0.01) begin
+        must_error = 1;
+      end else if (address_time > core_up[i] && address_time <= error_window_end(core_up[i] + 0.002, 3) + 0.01) begin
         may_error = 1;
       end
     end
@@ -402,6 +431,8 @@ module icc_tb;
   localparam int RELOAD = 3;
   localparam int RACING = 4;
   localparam int SAT_FRAME = 5;
+  localparam int NOTCH_PLACED = 7;
+  localparam int STOP_READ = 8;
 
   // processes started by events, which the end of the case waits for
   int background = 0;
@@ -419,6 +450,16 @@ module icc_tb;
       address = int'(events[next_event][75:64]);
       value = events[next_event][63:32];
       other = events[next_event][31:0];
+      if (kind == NOTCH_PLACED) begin
+        placed_notch_write(index, int'(signed'(16'(setting))), 12'(address), value);
+        next_event++;
+        continue;
+      end
+      if (kind == STOP_READ) begin
+        stopped_read(setting, address % 256, address / 256, value[23:0], other[23:0]);
+        next_event++;
+        continue;
+      end
       if (kind == STREAM_COEF) begin
         background++;
         fork
@@ -485,8 +526,8 @@ module icc_tb;
 
   task automatic stream_case(input int first, input int last);
     for (int n = first; n < last; n++) begin
-      apply_events(n);
       sample_sent = 0;
+      apply_events(n);
       before_sample(n);
       if (stream_stop) return;
       if (sample_sent) begin
@@ -508,11 +549,13 @@ module icc_tb;
   endtask
 
   // all residuals out and every frame energy compared
+  bit compare_energies = 1;
+
   task automatic finish_case();
     real limit;
     limit = $realtime + 8000 * clk_period;
-    while ((stream.residuals < stream.expected_count - OUTPUT_LAG || frames_checked < frame_total || background > 0)
-           && $realtime < limit) begin
+    while ((stream.residuals < stream.expected_count - OUTPUT_LAG || (compare_energies && frames_checked < frame_total)
+            || background > 0) && $realtime < limit) begin
       stream.pause(16);
     end
     stream.pause(200);
@@ -520,7 +563,7 @@ module icc_tb;
     if (stream.residuals != stream.expected_count - OUTPUT_LAG) begin
       fail($sformatf("%0d residuals left, the case gives %0d", stream.residuals, stream.expected_count - OUTPUT_LAG));
     end
-    if (frames_checked != frame_total) begin
+    if (compare_energies && frames_checked != frame_total) begin
       fail($sformatf("ERR_ENERGY compared for %0d frames of %0d", frames_checked, frame_total));
     end
     if (background != 0) fail($sformatf("%0d testbench processes of the case did not end", background));
@@ -567,16 +610,16 @@ module icc_tb;
   bit sat_before_checked = 0;
 
   function automatic bit held_at(input int n);
-    return test == "early_gap" && (n == held_points[0] || n == held_points[1]);
+    return case_name == "early_gap" && (n == held_points[0] || n == held_points[1]);
   endfunction
 
   task automatic before_sample(input int n);
-    case (test)
+    case (case_name)
       "resets": begin
         if (n == ahb_reset_point && stream_pass == 0) fork ahb_reset_alone(); join_none
         if (n == reset_points[stream_pass]) core_reset_sequence(stream_pass % 3 == 2, stream_pass % 3 != 0);
       end
-      "sweep": if (n > 1 && n % 24 == 0) notch_readback(n);
+      "sweep", "notch_jump", "notch_strong": if (n > 1 && n % 24 == 0) notch_readback(n);
       "early_gap": begin
         if (n == gap_point) long_gap();
         else if (n == held_gap_point) begin
@@ -595,7 +638,7 @@ module icc_tb;
 
   task automatic after_sample(input int n);
     logic [31:0] status;
-    if (test == "early_gap" && n > 0 && !near_held_gap(n) && $urandom_range(0, 9) == 0) begin
+    if (case_name == "early_gap" && n > 0 && !near_held_gap(n) && $urandom_range(0, 9) == 0) begin
       stream.send_early($urandom_range(1, 7));
       if ($urandom_range(0, 1)) begin
         read_reg(REG_STATUS, status);
@@ -833,9 +876,9 @@ module icc_tb;
     read_waits = waits;
     if (response != OKAY) fail("coefficient read failed");
     if (waits > most_coefficient_wait) most_coefficient_wait = waits;
-    if (waits > LONGEST_WAIT) begin
+    if (waits > LONGEST_READ_WAIT) begin
       fail($sformatf("coefficient read of bin %0d waited %0d hclk cycles, the stated longest wait is %0d", bin_index,
-                     waits, LONGEST_WAIT));
+                     waits, LONGEST_READ_WAIT));
     end
     read_reg(REG_COEF_IM, imag_part);
     read_reg(REG_FRAME_COUNT, count_last);
@@ -875,15 +918,15 @@ module icc_tb;
 
   // coefficient writes placed in the schedule of a running stream
 
-  string stratum_names [4] = '{"multiply pass", "inverse transform to the update", "update", "after the update"};
+  string stratum_names [4] = '{"multiply pass", "gap before the update", "update", "gap after the update"};
   int    stratum_writes [4] = '{0, 0, 0, 0};
   int    placed_writes = 0;
   int    placed_done = 0;
   bit    coefficient_words_busy = 0;
 
-  // A write placed in the schedule of the frame whose boundary sample is anchor must land before the
-  // next frame's multiply pass. Inside the span from the multiply pass to the end of the next update it
-  // waits for that end, and after it it is served at once.
+  // A write placed in the schedule of the frame whose boundary sample is anchor waits while C is held
+  // and is served at once in the gaps. One in the multiply pass or the gap after it lands before that
+  // frame's update, and one in the update or the gap after it before the next multiply pass.
   task automatic placed_write(input int anchor, input int stratum, input int bin_index, input logic [47:0] word);
     longint boundary;
     longint first;
@@ -899,10 +942,10 @@ module icc_tb;
     case (stratum)
       0: begin
         first = boundary + MULTIPLY_START;
-        last = boundary + MULTIPLY_END;
+        last = boundary + INVERSE_END;
       end
       1: begin
-        first = boundary + MULTIPLY_END;
+        first = boundary + INVERSE_END;
         last = boundary + FRAME_PERIOD + UPDATE_START;
       end
       2: begin
@@ -936,17 +979,24 @@ module icc_tb;
     if (address_edge < first + PLACE_MARGIN / 2 || address_edge > last - PLACE_MARGIN / 2) begin
       fail($sformatf("placed write issued %0d cycles after the boundary, outside its stratum", address_edge - boundary));
     end
-    if (waits > STREAM_WAIT) fail($sformatf("a coefficient write waited %0d hclk cycles on a stream of active frames", waits));
+    if (waits > LONGEST_WAIT) fail($sformatf("a coefficient write waited %0d hclk cycles", waits));
+    if (stratum % 2 == 1 && waits > REGISTER_WAIT) begin
+      fail($sformatf("coefficient write in the %s waited %0d hclk cycles", stratum_names[stratum], waits));
+    end
+    if (stratum == 0 && done_edge < boundary + INVERSE_END - EDGE_TOLERANCE) begin
+      fail($sformatf("coefficient write done %0d cycles after the boundary, inside the multiply pass that ends at %0d",
+                     done_edge - boundary, INVERSE_END));
+    end
+    if (stratum == 2 && done_edge < boundary + FRAME_PERIOD + UPDATE_END - EDGE_TOLERANCE) begin
+      fail($sformatf("coefficient write done %0d cycles after the boundary, inside the update that ends at %0d",
+                     done_edge - boundary, FRAME_PERIOD + UPDATE_END));
+    end
+    if (stratum < 2 && done_edge >= boundary + FRAME_PERIOD + UPDATE_START) begin
+      fail($sformatf("coefficient write done %0d cycles after the boundary, after the update started", done_edge - boundary));
+    end
     if (done_edge >= boundary + FRAME_PERIOD + MULTIPLY_START) begin
       fail($sformatf("coefficient write done %0d cycles after the boundary, after the next multiply pass started",
                      done_edge - boundary));
-    end
-    if (stratum == 3 && waits > REGISTER_WAIT) begin
-      fail($sformatf("coefficient write after the update waited %0d hclk cycles", waits));
-    end
-    if (stratum != 3 && done_edge < boundary + FRAME_PERIOD + UPDATE_END - EDGE_TOLERANCE) begin
-      fail($sformatf("coefficient write done %0d cycles after the boundary, inside the span that ends at %0d",
-                     done_edge - boundary, FRAME_PERIOD + UPDATE_END));
     end
     stratum_writes[stratum]++;
     placed_done++;
@@ -1013,7 +1063,7 @@ module icc_tb;
 
   // The first two reads fall in the first active frame, whose multiply pass starts early because no
   // update of an earlier frame runs ahead of it: one before that pass, served at once, and one just
-  // after its start, which waits nearly the longest wait, until the next frame's update ends.
+  // after its start, which waits until its inverse transform ends.
   task automatic racing_reads(input int anchor, input int last);
     longint boundary;
     longint target;
@@ -1037,9 +1087,9 @@ module icc_tb;
       if (i == 0 && read_waits > REGISTER_WAIT) begin
         fail($sformatf("coefficient read before the first multiply pass waited %0d hclk cycles", read_waits));
       end
-      if (i == 1 && (read_done < boundary + FRAME_PERIOD + UPDATE_END - EDGE_TOLERANCE
-                     || read_done >= boundary + FRAME_PERIOD + MULTIPLY_START)) begin
-        fail($sformatf("coefficient read in the first multiply pass done %0d cycles after its boundary, not after the next update",
+      if (i == 1 && (read_done < boundary + FIRST_INVERSE_END - EDGE_TOLERANCE
+                     || read_done >= boundary + FRAME_PERIOD + UPDATE_START)) begin
+        fail($sformatf("coefficient read in the first multiply pass done %0d cycles after its boundary, not after the pass",
                        read_done - boundary));
       end
       if (i >= 1) repeat ($urandom_range(100, 250)) @(negedge clk);
@@ -1153,8 +1203,277 @@ module icc_tb;
       fail($sformatf("NOTCH_C0 reads %h after sample %0d, the model has %h", data, n - 1,
                      sign_extend({14'h0, notch_history[n - 1]}, 18)));
     end
+    if ($signed(data) > C_LIMIT || $signed(data) < -C_LIMIT) begin
+      fail($sformatf("NOTCH_C0 reads %0d after sample %0d, beyond 1.0 in magnitude", $signed(data), n - 1));
+    end
     if (n % 384 == 0) $display("after sample %0d NOTCH_C0 = %0d", n - 1, $signed(data));
     notch_reads++;
+  endtask
+
+  // NOTCH_CTRL and NOTCH_C(i) written against the acceptance of a sample. The offset counts clk edges
+  // from the edge that takes the sample to the first one after the write's request, which leaves one
+  // hclk edge after its address phase. Every register write crosses in the same number of cycles, so
+  // writes at one offset must all land on the same sample. A write that has completed before the edge
+  // that takes the sample must land on it, and one whose address phase comes after that edge must not.
+
+  int trial_section [MAX_TRIALS];
+  int trial_offset [MAX_TRIALS];
+  int trial_rule [MAX_TRIALS];
+  int trial_count = 0;
+
+  function automatic longint edge_after(input real when);
+    return longint'($floor(when / clk_period + 0.5)) + 1;
+  endfunction
+
+  task automatic placed_notch_write(input int n, input int offset, input logic [11:0] address, input logic [31:0] value);
+    longint earliest;
+    longint accept;
+    longint measured;
+    real drive;
+    logic [31:0] ignored;
+    response_t response;
+    int waits;
+    earliest = stream.accept_edge[n - 1] + SPACING + 2;
+    ahb.acquire();
+    @(negedge hclk);
+
+    // the first falling hclk edge from which the write's request comes late enough for the sample
+    drive = $realtime;
+    accept = edge_after(drive + 1.5 * hclk_period) - offset;
+    while (accept < earliest || accept < stream.cycle + 3) begin
+      drive += hclk_period;
+      accept = edge_after(drive + 1.5 * hclk_period) - offset;
+    end
+    fork
+      begin
+        wait_until(drive);
+        ahb.transfer(1, address, 3'b010, value, ignored, response, waits, 1, 1);
+      end
+      begin
+        @(negedge clk);
+        while (stream.cycle + 1 < accept) @(negedge clk);
+        stream.offer(stream.samples[n][13:0], 1);
+      end
+    join
+    ahb.release_bus();
+    sample_sent = 1;
+    measured = edge_after(ahb.address_time + hclk_period) - stream.accept_edge[n];
+    if (response != OKAY) fail($sformatf("placed write at 0x%03h got %s", address, response.name()));
+    if (measured != offset) fail($sformatf("write at 0x%03h placed at offset %0d, aimed at %0d", address, measured, offset));
+    trial_section[trial_count] = address == REG_NOTCH_CTRL ? -1 : int'(address - REG_NOTCH_C) / 4;
+    trial_offset[trial_count] = offset;
+    if (ahb.done_time < (stream.accept_edge[n] - 0.5) * clk_period) trial_rule[trial_count] = 1;
+    else if (ahb.address_time > (stream.accept_edge[n] - 0.5) * clk_period) trial_rule[trial_count] = 2;
+    else trial_rule[trial_count] = 0;
+    trial_count++;
+  endtask
+
+  // Each trial shows the write on its own sample (order 1) or on the next (order 2), or on neither
+  // when one of its residuals follows no order. The order may change with the offset only once, from 1
+  // to 2, and never differs between the registers.
+  task automatic notch_order_results();
+    int first;
+    int last;
+    int own;
+    int next;
+    int neither;
+    int outcome;
+    int offset_outcome;
+    int lowest;
+    int highest;
+    int done_before;
+    int issued_after;
+    string line;
+    done_before = 0;
+    issued_after = 0;
+    own = 0;
+    next = 0;
+    neither = 0;
+    first = 1000;
+    last = -1000;
+    lowest = 1000;
+    highest = -1000;
+    if (trial_count != extra_count) fail($sformatf("%0d placed notch writes of %0d", trial_count, extra_count));
+    for (int t = 0; t < trial_count; t++) begin
+      if (trial_offset[t] < lowest) lowest = trial_offset[t];
+      if (trial_offset[t] > highest) highest = trial_offset[t];
+    end
+    for (int offset = lowest; offset <= highest; offset++) begin
+      line = "";
+      offset_outcome = 0;
+      for (int t = 0; t < trial_count; t++) begin
+        if (trial_offset[t] != offset) continue;
+        outcome = stream.broken[t] ? 0 : stream.order[t];
+        line = {line, $sformatf(" %s %s", trial_section[t] < 0 ? "NOTCH_CTRL" : $sformatf("NOTCH_C%0d", trial_section[t]),
+                                outcome == 1 ? "own" : outcome == 2 ? "next" : "neither")};
+        if (outcome == 1) own++;
+        else if (outcome == 2) next++;
+        else neither++;
+        if (outcome == 1 && offset > last) last = offset;
+        if (outcome == 2 && offset < first) first = offset;
+        if (outcome != 0 && offset_outcome != 0 && outcome != offset_outcome) begin
+          fail($sformatf("notch writes at offset %0d landed on different samples", offset));
+        end
+        if (outcome != 0) offset_outcome = outcome;
+        if (outcome != 0 && trial_rule[t] != 0 && outcome != trial_rule[t]) begin
+          fail($sformatf("notch write at offset %0d, %s, landed on the %s sample", offset,
+                         trial_rule[t] == 1 ? "done before the sample was taken" : "issued after the sample was taken",
+                         outcome == 1 ? "same" : "next"));
+        end
+        if (trial_rule[t] == 1) done_before++;
+        if (trial_rule[t] == 2) issued_after++;
+      end
+      $display("offset %0d:%s", offset, line);
+    end
+    $display("notch writes: %0d on their own sample, %0d on the next, %0d on neither", own, next, neither);
+    $display("notch writes: %0d done before their sample was taken, %0d issued after it", done_before, issued_after);
+    if (done_before == 0 || issued_after == 0) fail("the offsets do not reach both ends of the stated rule");
+    if (neither != 0) fail($sformatf("%0d notch writes landed on neither sample", neither));
+    if (own == 0 || next == 0) fail("the offsets do not span the sample's acceptance");
+    if (last >= first) begin
+      fail($sformatf("a notch write at offset %0d landed on its own sample and one at offset %0d on the next", last, first));
+    end
+  endtask
+
+  // A coefficient read with the input stopped in a multiply pass waits for the pass to end and no
+  // longer, since the update that follows needs samples that do not come. A bus reset follows. When the
+  // read is cut short by that reset instead, the core still finishes it, and the read in the first cycle
+  // after the reset waits for that.
+  localparam int STOP_LIMIT = 3000;
+  int stops = 0;
+
+  logic [31:0] stop_data;
+  response_t   stop_response;
+  int          stop_waits;
+  bit          stop_done;
+
+  // a read on the held bus, left waiting after limit hclk cycles
+  task automatic read_stopped(input logic [11:0] address, input bit now, input int limit);
+    longint cycles;
+    stop_done = 0;
+    fork
+      begin
+        ahb.transfer(0, address, 3'b010, 0, stop_data, stop_response, stop_waits, now, 1);
+        stop_done = 1;
+      end
+    join_none
+    @(ahb.address_driven);
+    cycles = ahb.cycle;
+    while (!stop_done && ahb.cycle < cycles + limit) @(negedge hclk);
+  endtask
+
+  task automatic stopped_read(input int anchor, input int bin_index, input bit cut, input logic [23:0] real_part,
+                              input logic [23:0] imag_part);
+    longint boundary;
+    logic [31:0] data;
+    logic [31:0] imag_read;
+    response_t response;
+    int waits;
+    boundary = boundary_edge(anchor);
+    hold_poller();
+    write_reg(REG_COEF_ADDR, 32'(bin_index));
+    ahb.wait_limit = 10 * STOP_LIMIT;
+    ahb.acquire();
+    read_stopped(REG_COEF_RE, 0, cut ? 20 : STOP_LIMIT);
+    data = stop_data;
+    if (cut && stop_done) fail("COEF_RE read in a multiply pass did not wait");
+    if (!cut && !stop_done) begin
+      fail($sformatf("COEF_RE read with the input stopped %0d cycles after the boundary still waits after %0d hclk cycles",
+                     stream.cycle - boundary, STOP_LIMIT));
+    end
+    if (!cut && stop_done) begin
+      $display("COEF_RE read with the input stopped: issued %0d cycles after the boundary, done after %0d, %0d waits",
+               edge_at(ahb.address_time) - boundary, edge_at(ahb.done_time) - boundary, stop_waits);
+      if (stop_response != OKAY) fail($sformatf("COEF_RE read with the input stopped got %s", stop_response.name()));
+      if (stop_waits > LONGEST_READ_WAIT) begin
+        fail($sformatf("COEF_RE read with the input stopped waited %0d hclk cycles", stop_waits));
+      end
+      if (edge_at(ahb.done_time) < boundary + INVERSE_END - EDGE_TOLERANCE) begin
+        fail($sformatf("COEF_RE read done %0d cycles after the boundary, inside the multiply pass",
+                       edge_at(ahb.done_time) - boundary));
+      end
+    end
+
+    // bus reset, then a read in its first cycle
+    @(negedge hclk);
+    hresetn = 1'b0;
+    wait_until($realtime + reset_length());
+    @(negedge hclk);
+    hresetn = 1'b1;
+    wait (stop_done);
+    read_stopped(REG_ID, 1, STOP_LIMIT);
+    if (!stop_done) begin
+      fail($sformatf("ID read after hresetn, with the input stopped, still waits after %0d hclk cycles", STOP_LIMIT));
+      $display("BENCH FAIL: the bus does not recover while the input is stopped");
+      $finish;
+      return;
+    end
+    $display("ID read in the first cycle after hresetn: %s after %0d waits, done %0d cycles after the boundary",
+             stop_response.name(), stop_waits, edge_at(ahb.done_time) - boundary);
+    if (stop_response != OKAY || stop_data !== ID_VALUE) begin
+      fail($sformatf("ID read after hresetn got %s %h", stop_response.name(), stop_data));
+    end
+    if (cut && stop_waits > LONGEST_READ_WAIT) fail($sformatf("ID read after hresetn waited %0d hclk cycles", stop_waits));
+    if (cut && edge_at(ahb.done_time) < boundary + INVERSE_END) begin
+      fail("ID read after hresetn done before the coefficient read that the reset cut short");
+    end
+    if (!cut && stop_waits > REGISTER_WAIT) fail($sformatf("ID read after hresetn waited %0d hclk cycles", stop_waits));
+
+    // W as the update before the multiply pass left it
+    if (cut) ahb.transfer(0, REG_COEF_RE, 3'b010, 0, data, response, waits, 0, 1);
+    ahb.transfer(0, REG_COEF_IM, 3'b010, 0, imag_read, response, waits, 0, 1);
+    if (data !== sign_extend({8'h00, real_part}, 24) || imag_read !== sign_extend({8'h00, imag_part}, 24)) begin
+      fail($sformatf("coefficient %0d reads (%h, %h) with the input stopped, the model has (%h, %h)", bin_index, data,
+                     imag_read, sign_extend({8'h00, real_part}, 24), sign_extend({8'h00, imag_part}, 24)));
+    end
+    ahb.release_bus();
+    ahb.wait_limit = 2000;
+    release_poller();
+    stops++;
+  endtask
+
+  task automatic load_trials();
+    logic [31:0] trials [MAX_TRIALS];
+    if (extra_count > MAX_TRIALS) fail($sformatf("%s holds %0d trials", case_folder, extra_count));
+    $readmemh({case_folder, "/trials.hex"}, trials, 0, extra_count - 1);
+    stream.load_orders(case_folder, trials, extra_count);
+  endtask
+
+  // Another case in the same run, from a core reset. The reset is asserted after a rising edge, away
+  // from the falling edge at which the monitor checks the residual port.
+  task automatic next_case(input string name);
+    @(posedge clk);
+    core_reset_assert();
+    wait_until(core_down[core_resets - 1] + reset_length());
+    @(negedge clk);
+    core_reset_release();
+    case_name = name;
+    load_case(name);
+    stream.compared = 0;
+    notch_reads = 0;
+    wait_ready(0);
+    if (compare_energies) begin
+      if (!poll_on) begin
+        poll_on = 1;
+        fork energy_poller(); join_none
+      end
+      resume_poller(1);
+    end
+    stream_case(0, counts[0]);
+    finish_case();
+    case_results(name);
+  endtask
+
+  task automatic case_results(input string name);
+    case (name)
+      "notch_timing": notch_order_results();
+      "notch_jump", "notch_strong": begin
+        $display("%0d NOTCH_C0 reads followed the model, %0d residuals at full scale", notch_reads, stream.rails);
+        if (stream.rails != 0) fail($sformatf("%0d residuals of the %s case sit at full scale", stream.rails, name));
+      end
+      "coef_stop": if (stops != 2) fail($sformatf("%0d coefficient reads with the input stopped, the case has 2", stops));
+      default: ;
+    endcase
   endtask
 
   task automatic sticky_step(input bit drop);
@@ -1207,9 +1526,9 @@ module icc_tb;
 
   // A read in the first hclk cycle after hresetn meets the core half of the handshake still in reset. Its
   // request may be taken only once that half has left reset at the second clk edge and the request has
-  // then passed the two-flop synchronizer, so the registered acknowledge toggles at the fifth clk edge at
-  // the earliest. Two hclk flops and the registered response follow, so the read cannot end before the
-  // third hclk edge after the first one that follows that clk edge.
+  // then passed the four synchronizer flops and the address capture, so the acknowledge toggles at the
+  // eighth clk edge at the earliest. Four hclk flops and the registered response follow, so the read
+  // cannot end before the fifth hclk edge after the first one that follows that clk edge.
   task automatic first_read_after_bus_reset(input int pulses);
     logic [31:0] data;
     response_t response;
@@ -1229,9 +1548,9 @@ module icc_tb;
       fork
         ahb.transfer(0, REG_CTRL, 3'b010, 0, data, response, waits, 1, 1);
         begin
-          repeat (6) @(posedge clk);
+          repeat (8) @(posedge clk);
           @(posedge hclk);
-          earliest = $realtime + 3.0 * hclk_period;
+          earliest = $realtime + 5.0 * hclk_period;
         end
       join
       ahb.release_bus();
@@ -1433,14 +1752,19 @@ module icc_tb;
     wait_ready(0);
     expect_coefficient(64, 0, 0);
 
-    // "about six" cycles for a register crossing, taken here as at most twelve
+    // wait states of plain register reads and writes
     most = 0;
     for (int i = 0; i < 16; i++) begin
       ahb.transfer(i % 2, i % 2 ? REG_COEF_ADDR : REG_ID, 3'b010, 32'(i), data, response, waits);
       if (waits > most) most = waits;
+      if (i % 2 == 0 && (waits < READ_WAIT_MIN || waits > READ_WAIT_MAX)) begin
+        fail($sformatf("a register read got %0d wait states, not %0d to %0d", waits, READ_WAIT_MIN, READ_WAIT_MAX));
+      end
+      if (i % 2 == 1 && (waits < WRITE_WAIT_MIN || waits > WRITE_WAIT_MAX)) begin
+        fail($sformatf("a register write got %0d wait states, not %0d to %0d", waits, WRITE_WAIT_MIN, WRITE_WAIT_MAX));
+      end
     end
     $display("register access: at most %0d wait cycles", most);
-    if (most > 12) fail($sformatf("a register access waited %0d hclk cycles", most));
   endtask
 
   // each reset asserted in every hclk and clk cycle of a register write's transfer
@@ -1597,6 +1921,7 @@ module icc_tb;
     $display("test %s, seed %0d, clk %0.3f ns", test, seed, clk_period);
     case (test)
       "workload", "resets", "coef", "delay", "early_gap", "burst", "sweep", "sticky", "white": case_name = test;
+      "notch_timing", "notch_jump", "notch_strong", "coef_stop": case_name = test;
       "ahb": case_name = "";
       default: begin
         fail({"no test named ", test});
@@ -1632,8 +1957,8 @@ module icc_tb;
     endcase
 
     if (case_name != "") begin
-      poll_on = 1;
-      fork energy_poller(); join_none
+      poll_on = compare_energies;
+      if (poll_on) fork energy_poller(); join_none
       for (stream_pass = 0; stream_pass < passes; stream_pass++) begin
         stream_stop = 0;
         if (stream_pass > 0) next_event = 0;
@@ -1645,12 +1970,14 @@ module icc_tb;
     end
 
     case (test)
+      "ahb": next_case("notch_timing");
+      "notch_timing", "notch_jump", "notch_strong", "coef_stop": case_results(test);
       "workload": workload_figures();
       "coef": begin
         $display("%0d coefficient reads against the updates, longest wait %0d hclk cycles", coefficient_reads,
                  most_coefficient_wait);
         if (coefficient_reads < 8) fail("too few coefficient reads");
-        $display("%0d of %0d placed coefficient writes: %0d in the multiply pass, %0d before the update, %0d in the update, %0d after it",
+        $display("%0d of %0d placed coefficient writes: %0d in the multiply pass, %0d in the gap before the update, %0d in the update, %0d in the gap after it",
                  placed_done, placed_writes, stratum_writes[0], stratum_writes[1], stratum_writes[2], stratum_writes[3]);
         if (placed_done != placed_writes || placed_writes == 0) fail("not every placed coefficient write was made");
         foreach (stratum_writes[i]) if (stratum_writes[i] == 0) fail({"no coefficient write placed in the ", stratum_names[i]});
@@ -1661,13 +1988,18 @@ module icc_tb;
         $display("%0d early offers, %0d STATUS.EARLY checks", stream.early, early_checks);
         if (early_checks < 10 || stream.early < 40) fail("too few early offers");
         held_gap_latency();
+        next_case("coef_stop");
       end
       "burst": begin
         if (!sat_before_checked) fail("STATUS.SAT was not read before the burst");
         expect_reg(REG_STATUS, STATUS_SAT, "STATUS.SAT after the burst", STATUS_SAT);
         expect_reg(REG_STATUS, 0, "STATUS.SAT after a clearing read", STATUS_SAT);
       end
-      "sweep": $display("%0d NOTCH_C0 reads followed the model", notch_reads);
+      "sweep": begin
+        $display("%0d NOTCH_C0 reads followed the model", notch_reads);
+        next_case("notch_jump");
+        next_case("notch_strong");
+      end
       "white": white_energy();
       "sticky": begin
         if (sweep_step <= sweep_last) fail("the EARLY sweep did not finish");

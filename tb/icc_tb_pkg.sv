@@ -19,6 +19,9 @@ package icc_tb_pkg;
   localparam logic [31:0] CTRL_MASK        = 32'hFF00_0FF1;
   localparam logic [31:0] NOTCH_CTRL_MASK  = 32'hFFFF_0F00;
 
+  // NOTCH_C(i) value of 1.0, the bound of c
+  localparam int C_LIMIT = 65536;
+
   localparam logic [31:0] STATUS_READY       = 32'h0000_0001;
   localparam logic [31:0] STATUS_PRED_ACTIVE = 32'h0000_0002;
   localparam logic [31:0] STATUS_EARLY       = 32'h0000_0100;
@@ -37,25 +40,32 @@ package icc_tb_pkg;
   // Frame schedule in clk cycles from a boundary, which the sequencer takes 14 cycles after the
   // cycle in which smp_valid presents its sample (three notch sections). The passes are those of an
   // active frame after an active one. After an inactive frame the multiply pass starts in cycle
-  // 345, and after the last active frame the update ends in cycle 470 + 8(D - 1).
+  // 345 and the inverse transform ends in cycle 602, and after the last active frame the update
+  // ends in cycle 470 + 8(D - 1). C is held from the start of the multiply pass to the end of the
+  // inverse transform, and from the start of the update until its last write.
   localparam int BOUNDARY_DELAY       = 14;
   localparam int RESIDUAL_START       = 154;
   localparam int RESIDUAL_END         = 239;
   localparam int UPDATE_START         = 358;
   localparam int UPDATE_END           = 623;
   localparam int MULTIPLY_START       = 713;
-  localparam int MULTIPLY_END         = 863;
   localparam int INVERSE_END          = 970;
   localparam int FIRST_MULTIPLY_START = 345;
+  localparam int FIRST_INVERSE_END    = 602;
   localparam int LAST_UPDATE_END      = 471;
   localparam int FRAME_PERIOD         = FRAME_SAMPLES * SPACING;
   localparam int LATENCY              = 1285;
 
-  // longest coefficient wait on a stream of active frames and in all, and longest register access,
-  // in hclk wait cycles
-  localparam int STREAM_WAIT          = 676;
-  localparam int LONGEST_WAIT         = 938;
-  localparam int REGISTER_WAIT        = 12;
+  // Wait states of register reads and writes and the longest coefficient waits at the nominal clocks,
+  // as a zero-delay simulation gives them. A coefficient access done at once adds the cycles of C and
+  // its acknowledge to a write's.
+  localparam int READ_WAIT_MIN        = 8;
+  localparam int READ_WAIT_MAX        = 9;
+  localparam int WRITE_WAIT_MIN       = 9;
+  localparam int WRITE_WAIT_MAX       = 10;
+  localparam int LONGEST_READ_WAIT    = 199;
+  localparam int LONGEST_WAIT         = 200;
+  localparam int REGISTER_WAIT        = WRITE_WAIT_MAX + 4;
 
   // Bench placements keep this far from a schedule edge, to cover the request's crossing into the
   // core, and checks of a time against the schedule allow the tolerance for the crossing back.
@@ -63,7 +73,8 @@ package icc_tb_pkg;
   localparam int EDGE_TOLERANCE       = 8;
 
   localparam int MAX_SAMPLES   = 8192;
-  localparam int MAX_EVENTS    = 256;
+  localparam int MAX_EVENTS    = 1024;
+  localparam int MAX_TRIALS    = 128;
   localparam int MAX_FRAMES    = 64;
   localparam int MAX_EXTRA     = 8192;
 

@@ -36,6 +36,15 @@ module icc_tb_stream
   logic [15:0] last_data;
   bit          last_known = 0;
   int          mismatches = 0;
+  int          rails = 0;
+
+  // Residuals of a trial whose write may land on either of two samples follow one of two orders,
+  // the same one throughout the trial. The first residual in which the orders differ picks it.
+  logic [15:0] alternate [MAX_SAMPLES];
+  int          trial_of [MAX_SAMPLES];
+  int          order [MAX_TRIALS];
+  bit          broken [MAX_TRIALS];
+  bit          two_orders = 0;
 
   initial begin
     smp_valid = 1'b0;
@@ -52,7 +61,32 @@ module icc_tb_stream
     $readmemh({folder, "/residuals.hex"}, expected, 0, count - 1);
     sample_count = count;
     expected_count = count;
+    two_orders = 0;
+    rails = 0;
   endtask
+
+  // trials give the first and last sample of each trial
+  task automatic load_orders(string folder, input logic [31:0] trials [MAX_TRIALS], input int count);
+    $readmemh({folder, "/alternate.hex"}, alternate, 0, sample_count - 1);
+    for (int n = 0; n < sample_count; n++) trial_of[n] = -1;
+    for (int t = 0; t < count; t++) begin
+      order[t] = 0;
+      broken[t] = 0;
+      for (int n = int'(trials[t][31:16]); n <= int'(trials[t][15:0]); n++) trial_of[n] = t;
+    end
+    two_orders = 1;
+  endtask
+
+  function automatic bit follows_order(input int index, input logic [15:0] data);
+    int t;
+    if (!two_orders || trial_of[index] < 0 || expected[index] === alternate[index]) return data === expected[index];
+    t = trial_of[index];
+    if (order[t] == 0) begin
+      if (data === expected[index]) order[t] = 1;
+      else if (data === alternate[index]) order[t] = 2;
+    end
+    return order[t] == 1 ? data === expected[index] : order[t] == 2 ? data === alternate[index] : 0;
+  endfunction
 
   // a core reset empties the pipeline and numbers samples from zero again
   function automatic void restart();
@@ -137,11 +171,18 @@ module icc_tb_stream
             fail($sformatf("residual %0d leaves %0d cycles after sample %0d, not %0d", residuals,
                            cycle + 1 - accept_edge[residuals + OUTPUT_LAG], residuals + OUTPUT_LAG, offset));
           end
-          if (res_data !== expected[residuals]) begin
+          if (!follows_order(residuals, res_data)) begin
             mismatches++;
-            fail($sformatf("residual %0d is %0d, the model gives %0d", residuals,
-                           $signed(res_data), $signed(expected[residuals])));
+            if (two_orders && trial_of[residuals] >= 0 && expected[residuals] !== alternate[residuals]) begin
+              broken[trial_of[residuals]] = 1;
+              fail($sformatf("residual %0d is %0d, the model gives %0d with the write on its sample and %0d with it on the next",
+                             residuals, $signed(res_data), $signed(expected[residuals]), $signed(alternate[residuals])));
+            end else begin
+              fail($sformatf("residual %0d is %0d, the model gives %0d", residuals,
+                             $signed(res_data), $signed(expected[residuals])));
+            end
           end
+          if (res_data === 16'h7FFF || res_data === 16'h8000) rails++;
           compared++;
         end
         residuals++;

@@ -12,7 +12,7 @@ export ICC_BUILD := $(BUILD)
 openroad_stage = $(OPENROAD) -log $(LOGS)/$(1).log flow/$(1).tcl
 
 .PHONY: all synth scan floorplan pdn place timing check-floorplan early ci-flow clean FORCE ci ci-bench ci-fault cases picture \
-	cts route final eco gds views routed-picture clocks own-checks signoff own-floorplan own-layout own-feed own-feed-fault own-scan own-reset
+	cts grt route final eco gds views routed-picture clocks own-checks signoff own-floorplan own-layout own-feed own-feed-fault own-scan own-reset
 .DELETE_ON_ERROR:
 
 all: place
@@ -36,7 +36,8 @@ inputs_spares := flow/spares.tcl $(CONFIG)
 inputs_scan_chains := flow/scan_chains.tcl $(CONFIG)
 inputs_place_detail := flow/place_detail.tcl $(CONFIG) constraints/icc_func.sdc
 inputs_cts := flow/cts.tcl flow/clock_sinks.tcl $(CONFIG) constraints/icc_func.sdc
-inputs_route := flow/route.tcl flow/clock_sinks.tcl $(CONFIG) constraints/icc_func.sdc
+inputs_route_global := flow/route_global.tcl flow/clock_sinks.tcl $(CONFIG) constraints/icc_func.sdc
+inputs_route := flow/route.tcl $(CONFIG) constraints/icc_func.sdc
 inputs_final := flow/eco.tcl flow/clock_plan.tcl flow/extract.tcl $(CONFIG) constraints/icc_func.sdc
 inputs_stream := flow/stream.py
 inputs_extract := flow/extract.tcl $(CONFIG) constraints/icc_func.sdc
@@ -88,13 +89,17 @@ $(BUILD)/5_place.odb: $(call stamp,place_detail) $(BUILD)/4_chains.odb
 
 # clock trees, routing and the final database
 cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_grt.odb
 route: $(BUILD)/6_route.odb
 final: $(BUILD)/6_final.odb
 
 $(BUILD)/4_cts.odb: $(call stamp,cts) $(BUILD)/5_place.odb
 	$(call openroad_stage,cts)
 
-$(BUILD)/6_route.odb: $(call stamp,route) $(BUILD)/4_cts.odb
+$(BUILD)/5_grt.odb: $(call stamp,route_global) $(BUILD)/4_cts.odb
+	$(call openroad_stage,route_global)
+
+$(BUILD)/6_route.odb: $(call stamp,route) $(BUILD)/5_grt.odb
 	$(call openroad_stage,route)
 
 # The timing ECO on the extracted routed database writes the final database: drivers sized on the extracted

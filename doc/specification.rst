@@ -532,10 +532,13 @@ routing at both ends of the overlap buffer. The gap between the lower
 banks and the strips in front of the bank pins hold no cells. An 80 um gap,
 as first planned, filled with logic and overflowed in global routing at its
 mouths (see the global route record of the three-section placement). The
-west column is 460 um wide, to hold the three notch sections and the input
+west column is 500 um wide, to hold the three notch sections and the input
 path near the sample pins. At 400 um the engine's logic spread into the
 column and the last notch section spilled past the keep-out into the south
-band, with 0.5 to 0.7 ns wires inside its multiplier. O sits east of the keep-out at
+band, with 0.5 to 0.7 ns wires inside its multiplier. With the notch
+settings taken once a sample for the whole cascade, 460 um split the third
+section across the keep-out's northeast corner (1.5 ns short at global
+route) and 520 um split it again, while 500 um keeps it whole. O sits east of the keep-out at
 the top of the south band with its pins north, H and C lie at the bottom of
 the south band with the bin unit between them, and R lies near the east
 edge beside the residual output. The west column above the keep-out holds

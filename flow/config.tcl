@@ -101,7 +101,7 @@ set keepout_height_share 0.4
 set core_margin {10.08 11.34}
 set site_width 0.48
 set row_height 3.78
-set west_column 460.0
+set west_column 500.0
 set macro_clearance 20.0
 set bank_gap 120.0
 set corridor 80.0

@@ -475,6 +475,8 @@ proc place_and_route {} {
     # A database that needed no repair keeps its routing.
     set_thread_count $threads
     if {[dict size $moved] > 0 || $rerouted > 0} {
+        # access points again on the changed placement, as in the route stage
+        pin_access
         detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
     }
 

@@ -20,17 +20,38 @@ is in runs/routed.png (`scripts/gds_picture.py`).
 
 ## Status
 
-Both revisions are signed off, and every one of the project's own checks
-passes. Release 1.2 is commit 7aa59e8 (runs/make_signoff_7aa59e8.rst): one
-`make signoff` without a break from an empty build folder and an empty `HOME`
-(6 h 23 min) gave SIGNOFF PASS for A0 (30 checks) and SIGNOFF PASS for B0 (31
-checks: frozen 7 of 7, goals 5 of 5, faults 7 of 7), with A0's own checks 8 of
-8, B0's 4 of 4 and make's exit status 0. Its timing ECO plans clk's last clock
-edits on the routed layout's extracted arrivals (runs/clock_plan.rst), which
-brought clk skew to 0.243 ns at slow, 0.172 ns at typical and 0.164 ns at
-fast, against the specification's 0.3 ns. A0's final DEF, netlist and SDC are
-equal byte for byte to those of the earlier run of commit e72c257, which had
-rerun the ECO on the route stage of release 1.1.
+The RTL on main is not signed off. It mends five faults found after release
+1.2 (the design review's F1 to F5): the notch cascade takes NOTCH_CTRL, and
+each section a NOTCH_C write, once for each accepted sample; a coefficient
+access waits only while a pass or an update uses C, so a stopped input no
+longer holds the bus; the notch coefficient is bounded one step inside
+-1.0 and 1.0; and each clock domain takes the other's reset through a
+two-flop copy on its own clock, with four-flop handshake synchronizers, so
+that a reset of one domain reaches the other's registers and responses only
+on a clock edge. The specification, the interface document, the reference
+model, the testbench and B0's patches follow, with nine further corrections
+of the two documents. On commit e590281 the sign-off command's function
+checks passed: design 14 of 14, bench 16 of 16, coverage 3 of 3 (99.80% of
+lines, 98.9% of branches) and mutants 2 of 2 (27 of 30, 16 of 20 in control
+logic).
+
+No layout of this RTL has been signed off. The first flow run on it
+(runs/mended_rtl_first_run.rst) needed three flow fixes before routing and
+ended global route 1.5 ns short of setup, with notch section 2 split across
+the keep-out's corner; that record also holds the trials of the west
+column's width. Release 1.2 (commit 7aa59e8), of the RTL before these mends,
+is the last signed-off layout, and every layout figure below comes from it.
+
+Release 1.2 (runs/make_signoff_7aa59e8.rst): one `make signoff` without a
+break from an empty build folder and an empty `HOME` (6 h 23 min) gave
+SIGNOFF PASS for A0 (30 checks) and SIGNOFF PASS for B0 (31 checks: frozen 7
+of 7, goals 5 of 5, faults 7 of 7), with A0's own checks 8 of 8, B0's 4 of 4
+and make's exit status 0. Its timing ECO plans clk's last clock edits on the
+routed layout's extracted arrivals (runs/clock_plan.rst), which brought clk
+skew to 0.243 ns at slow, 0.172 ns at typical and 0.164 ns at fast, against
+the specification's 0.3 ns. A0's final DEF, netlist and SDC are equal byte
+for byte to those of the earlier run of commit e72c257, which had rerun the
+ECO on the route stage of release 1.1.
 
 Release 1.1 (commit b1cd5ac, runs/make_signoff_b1cd5ac.rst) gave SIGNOFF PASS
 for both revisions, but its ECO left clk skew at 0.546 ns at slow, which the
@@ -38,11 +59,11 @@ project's clock report failed. Release 1.0 (commit 940976f,
 runs/release_1_0.rst) signed off A0 only. Every figure below comes from the
 release 1.2 run unless it names another.
 
-The commits after release 1.2 add B0 bench writes of ELIMIT that the
-register file takes one and two cycles before `update_start` (the
+Between release 1.2 and the mends, commits added B0 bench writes of ELIMIT
+that the register file takes one and two cycles before `update_start` (the
 verification document, section Revision B0), a correction of one cycle in
 the interface document, a memory clock attempt that the flow does not keep,
-and records. Their flow files are release 1.2's. The B0 bench passed the
+and records, with release 1.2's flow files. The B0 bench passed the
 sign-off command's design, bench, coverage and mutants checks on B0's copy,
 and caught the five RTL fault cases of its faults check. It also ran, 16 of
 16, in B0's sign-off within the `make signoff` of the memory clock attempt
@@ -83,6 +104,10 @@ on A0 and B0 (150 starts at the nominal rate, runs/update_start_probe.rst)
 measured the fourth edge, and the document now says so.
 
 Open:
+- A0 and B0 of the mended RTL: no layout has been routed or signed off, so
+  the layer XOR, the spare count and every layout figure of the table
+  belong to release 1.2's RTL. The flow now runs 12 threads (release 1.2 ran
+  8), so its stages will not repeat release 1.2's databases.
 - The specification asks the memory clock pins to arrive at or ahead of the
   register mean. At slow 13 of the 14 arrive after it, the latest those of
   `u_ovl.u_buffer` at +0.125 ns, behind far-sink buffers that keep their slew
@@ -140,9 +165,9 @@ Open:
 
 `build/` is a working folder and is never committed; `make` rebuilds every
 result from the committed files. Each stage reruns only when the content of
-its committed inputs changes. The flow pins 8 threads, the B0 stage's routing
-included, so runs repeat exactly (B0's stage gave the same DEF and netlist on
-4 and 8 routing threads).
+its committed inputs changes. The flow pins 12 threads, the B0 stage's routing
+included, so runs repeat exactly (release 1.2 ran 8; B0's stage gave the same
+DEF and netlist on 4 and 8 routing threads).
 
 ## Tools
 
@@ -157,7 +182,7 @@ Only SIGNOFF PASS is signed off.
 
 - `doc/specification.rst`: the specification, with the frame schedule, number formats, registers, resets, floorplan, clock trees, power and revision B0
 - `doc/interface.rst`: what is seen at the ports and registers, with the outcome wherever requests meet, for A0 and B0
-- `doc/design_review.rst`: the reviews of the plan and of the changed frame schedule, with their fixes
+- `doc/design_review.rst`: the reviews of the plan, of the changed frame schedule and of the changed handshake, coefficient hold and notch control, with their fixes
 - `doc/integration.rst`: notes for chip integration and the hand-off views of both revisions
 - `doc/verification.rst`: the bench runs, coverage, the surviving mutants and revision B0's bench
 - `eco/`: revision B0's RTL, bench and model patches, its gate-level patch and their proof

@@ -54,3 +54,7 @@ memory_clock_taps_trial_27450da,6_final,0.013,0,-0.013,0,0,1290768
 make_signoff_7aa59e8_a0,6_final,0.111,0,0.042,0,0,1291203
 make_signoff_7aa59e8_b0,b0,0.111,0,0.042,0,0,1291203
 memory_clock_leaf_nets_trial_9648887,6_final,0.020,0,0.030,0,0,1290069
+mended_rtl_7b147b7_w460,5_grt,-1.538,-25.063,0.051,0,,
+mended_rtl_w500,5_grt,-0.343,-5.238,0.017,0,,
+make_signoff_a83e7e9_a0,6_route,-0.620,-4.829,-0.121,0,0,
+make_signoff_a83e7e9_a0,6_final,0.044,0,0.054,0,0,

@@ -38,9 +38,21 @@ logic).
 No layout of this RTL has been signed off. The first flow run on it
 (runs/mended_rtl_first_run.rst) needed three flow fixes before routing and
 ended global route 1.5 ns short of setup, with notch section 2 split across
-the keep-out's corner; that record also holds the trials of the west
-column's width. Release 1.2 (commit 7aa59e8), of the RTL before these mends,
-is the last signed-off layout, and every layout figure below comes from it.
+the keep-out's corner; commit a83e7e9 widens the west column to 500 um and
+finds the router's access points again on the final placement. `make
+signoff` on a83e7e9 (runs/make_signoff_a83e7e9.rst; its stages up to global
+route made in the same clone before the commit, from inputs of the same
+content) routed A0 with 0 routing and 0 antenna violations, and its timing
+ECO ended at setup +0.044 ns (func, slow) and hold +0.054 ns (fast). It is
+not signed off: the sign-off command failed `electrical` (the `hclk` tree's
+root buffer drives 16 branch buffers against the fanout limit of 8) and
+`slack` in shift mode (the shift SDC's 12 ns input delays on `rst_n` and
+`hresetn` count into their 7 ns `set_max_delay`), and the project's clock
+report failed clk skew (0.385 ns at slow, 0.320 ns at typical, against
+0.3 ns). `drc`, `goals`, `faults` and `record` were stopped before their
+verdict, and B0's layout was not finished; 24 other checks passed. Release
+1.2 (commit 7aa59e8), of the RTL before these mends, is the last
+signed-off layout, and every layout figure below comes from it.
 
 Release 1.2 (runs/make_signoff_7aa59e8.rst): one `make signoff` without a
 break from an empty build folder and an empty `HOME` (6 h 23 min) gave
@@ -104,10 +116,17 @@ on A0 and B0 (150 starts at the nominal rate, runs/update_start_probe.rst)
 measured the fourth edge, and the document now says so.
 
 Open:
-- A0 and B0 of the mended RTL: no layout has been routed or signed off, so
-  the layer XOR, the spare count and every layout figure of the table
-  belong to release 1.2's RTL. The flow now runs 12 threads (release 1.2 ran
-  8), so its stages will not repeat release 1.2's databases.
+- A0 and B0 of the mended RTL are not signed off (runs/make_signoff_a83e7e9.rst),
+  so the layer XOR, the spare count and every layout figure of the table
+  belong to release 1.2's RTL. Three misses stand on A0's layout of
+  a83e7e9: the `hclk` root's fanout of 16 (the clock stage's H-tree for 86
+  sinks; neither the clock stage nor the ECO mends a clock net's fanout),
+  the shift SDC's reset bounds (input delay and max delay on the same pins),
+  and clk skew of 0.385 ns at slow after the ECO's clock plan, whose source
+  on this layout was not analysed. The reset-window record
+  (runs/reset_window_probe.rst) was made on netlists of the clock tree
+  stage, not on this layout. The flow now runs 12 threads (release 1.2 ran
+  8), so its stages do not repeat release 1.2's databases.
 - The specification asks the memory clock pins to arrive at or ahead of the
   register mean. At slow 13 of the 14 arrive after it, the latest those of
   `u_ovl.u_buffer` at +0.125 ns, behind far-sink buffers that keep their slew
@@ -153,7 +172,7 @@ Open:
 | --- | --- |
 | `make ci` | the test command: bench, coverage and mutants on the RTL, the flow through placement, the early sign-off check, the floorplan and scan check and its damaged-database case |
 | `make place` | synthesis, scan, floorplan, power grid and placement into `build/icc/` |
-| `make route` | clock trees and routing (`4_cts`, `5_grt`, `6_route`) |
+| `make route` | clock trees, global routing and detailed routing (`4_cts`, `5_grt`, `6_route`), each a stage of its own |
 | `make signoff` | the release: everything above, the timing ECO that writes A0's final database (`6_final`), and its GDS; then side by side A0's views, own checks and `signoff run signoff/icc.toml`, and B0's ECO followed by `signoff run signoff/icc_b0.toml` beside B0's spare count, layer XOR and hand-off views (logs in `build/icc/logs/signoff_a0.log`, `signoff_b0.log` and `b0_checks.log`); about 6 hours |
 | `make handoff` | A0's hand-off views in `build/icc/handoff/`: GDS, abstract LEF, Liberty and SPEF at slow, typical and fast, the netlist and the SDC of each mode; `make handoff-check` reads each back with the tool that consumes it |
 | `make b0` | revision B0: the patches in `eco/` applied to a copy of the sources, its synthesis, and the metal-only ECO on the A0 final database in `build/b0/` |

@@ -49,12 +49,8 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # resets
 # In test mode both reset pins drive their flops directly, past the synchronizers, and the tester holds them
-# inactive for the whole shift, so they are static inputs here and only their length is bounded. Each also
-# reaches the other domain's reset copy, whose first flop needs a clocked arrival to be constrained.
-set_input_delay {*}$core_clock -max 12.0 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
-set_input_delay {*}$ahb_clock -max 12.0 [get_ports hresetn]
-set_input_delay {*}$ahb_clock -min 0.0 [get_ports hresetn]
+# inactive for the whole shift, so they are static inputs here and only their length is bounded, the paths
+# into the reset copies' first flops included. An input delay on them would count into that bound.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # a static input has no edge to hold against
 set_false_path -hold -from [get_ports {rst_n hresetn}]

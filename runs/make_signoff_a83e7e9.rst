@@ -158,6 +158,22 @@ commit 79cb585, which gave ``rst_n`` and ``hresetn`` input delays of 12.0 ns bes
 reset pins misses by about the input delay. The specification's limit on a max delay is 7.0 ns, so the
 bound cannot simply grow by 12 ns.
 
+Commit 39331fc takes the four input delays out again, leaving the reset pins bounded by the 7 ns
+``set_max_delay`` alone, as in release 1.2. With that SDC in the same clone, on this layout,
+``signoff run signoff/icc.toml --only slack,constrained,exceptions,sdc,corners`` and then ``--only crossings``
+(each with an ``--out`` of its own) gave::
+
+    PASS  slack        39 of 39 items passed, 220 s
+    PASS  corners      12 of 12 items passed, 220 s
+    PASS  constrained  19 of 19 items passed, 407 s
+            note: timed by set_max_delay alone, with no port budget: rst_n
+    PASS  exceptions   3 of 3 items passed, 407 s
+    PASS  sdc          23 of 23 items passed, 407 s
+    figures: period_ns=7.142 setup_slack_ns=0.044124 hold_slack_ns=0.053977 timed_endpoints=36071 exceptions=16 excepted_endpoints=12172 max_delays_ns=7
+    PASS  crossings    10 of 10 items passed, 62 s
+
+The other checks were not run again with it.
+
 B0
 --
 
@@ -180,7 +196,8 @@ Outcome
 No sign-off. A0's layout of the mended RTL meets functional timing at every corner (setup +0.044 ns at slow,
 hold +0.054 ns at fast) with 0 routing and 0 antenna violations, and passed 24 of the sign-off command's
 checks that ended, but it fails ``electrical`` (the ``hclk`` root's fanout), ``slack`` in shift mode (the
-shift SDC's reset bounds) and the project's clock report (clk skew 0.385 ns at slow, 0.320 ns at typical).
+shift SDC's reset bounds; with the SDC of commit 39331fc ``slack`` passed) and the project's clock report
+(clk skew 0.385 ns at slow, 0.320 ns at typical).
 
 The placement picture of this run's ``5_place`` (``make picture``) is runs/placed_units_a83e7e9.png: notch
 section 2 (purple) lies in the west column but for a few cells beside the overlap buffer.

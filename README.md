@@ -47,7 +47,9 @@ ECO ended at setup +0.044 ns (func, slow) and hold +0.054 ns (fast). It is
 not signed off: the sign-off command failed `electrical` (the `hclk` tree's
 root buffer drives 16 branch buffers against the fanout limit of 8) and
 `slack` in shift mode (the shift SDC's 12 ns input delays on `rst_n` and
-`hresetn` count into their 7 ns `set_max_delay`), and the project's clock
+`hresetn` counted into their 7 ns `set_max_delay`; commit 39331fc takes
+them out, and with it `slack`, `corners`, `constrained`, `exceptions`, `sdc`
+and `crossings` passed on the same layout), and the project's clock
 report failed clk skew (0.385 ns at slow, 0.320 ns at typical, against
 0.3 ns). `drc`, `goals`, `faults` and `record` were stopped before their
 verdict, and B0's layout was not finished; 24 other checks passed. Release
@@ -118,10 +120,9 @@ measured the fourth edge, and the document now says so.
 Open:
 - A0 and B0 of the mended RTL are not signed off (runs/make_signoff_a83e7e9.rst),
   so the layer XOR, the spare count and every layout figure of the table
-  belong to release 1.2's RTL. Three misses stand on A0's layout of
+  belong to release 1.2's RTL. Two misses stand on A0's layout of
   a83e7e9: the `hclk` root's fanout of 16 (the clock stage's H-tree for 86
-  sinks; neither the clock stage nor the ECO mends a clock net's fanout),
-  the shift SDC's reset bounds (input delay and max delay on the same pins),
+  sinks; neither the clock stage nor the ECO mends a clock net's fanout)
   and clk skew of 0.385 ns at slow after the ECO's clock plan, whose source
   on this layout was not analysed. The reset-window record
   (runs/reset_window_probe.rst) was made on netlists of the clock tree

@@ -90,8 +90,10 @@ Its last report of the flow's limits listed one pin, the root of the ``hclk`` tr
     clkbuf_0_hclk/X                           8     16     -8 (VIOLATED)
 
 The clock stage's H-tree for ``hclk`` (86 sinks; release 1.2 had 84, and the two more are the AHB domain's
-reset copy) put 16 branch buffers on the root buffer. The stage's own report listed it, and so did the route
-stage's; neither the clock stage nor the ECO mends a clock net's fanout.
+reset copy) put 16 branch buffers on the root buffer. Its sinks lie in a box of about 164 by 110 um, and
+the builder's report gives the tree a path depth of 2 with no leaf buffers of its own (``Path depth 2 - 2``):
+the root drives the 16 buffers of the H-tree's fourth level directly. The stage's own report listed the pin,
+and so did the route stage's; neither the clock stage nor the ECO mends a clock net's fanout.
 
 Own checks
 ----------

@@ -98,7 +98,7 @@ Detailed routing then stopped at the end of its first pass::
 Both nets join a tie cell to a BIST input of ``u_ovl.u_buffer.u_macro``. The router's via on net1200 stood
 at (916.320, 615.300) um, 1.3 um below the pin of its tie cell ``u_ovl.u_buffer.u_macro_1201`` (R0 at
 y = 616.140 um), and net1217's likewise beside the pin of ``u_macro_1218`` (MX at y = 612.360 um). The
-global-route guides covered both pins. The access points stored in 5_grt.odb gave the 805 MX and 770 R0
+global-route guides covered both pins. The access points stored in 5_grt.odb gave the other 805 MX and 770 R0
 tie-low cells 2.94 um and 0.84 um above their origin, except these two, which carried the other
 orientation's point. ``pin_access`` run again on 5_grt.odb gave every tie-low cell its own orientation's
 point. Commit a83e7e9 runs ``pin_access`` before detailed routing, in the route stage and in the timing

@@ -4,7 +4,8 @@ Reset windows of the register handshake, with delays
 A zero-delay simulation cannot place a reset within the last fraction of a clock period, so the
 testbench's reset sweeps cannot show the two windows that the handshake had before the reset copies
 (the design review's F4 and F5). This probe shows them on a netlist with delays, once on the RTL before
-the mend (commit 70c610f) and once on the mended RTL (commit 8b01f5d, whose RTL the later commits keep).
+the mend (commit 70c610f), once on the mended RTL (commit 8b01f5d, whose RTL the later commits keep) and
+once on the routed layout of that RTL.
 
 Method
 ------
@@ -75,8 +76,31 @@ cycle meets the reset completes whole, and a read completes, because the core's 
 changes only on a ``clk`` edge; and ``hreadyout``, ``hresp`` and ``hrdata`` change together on one
 ``hclk`` edge, because the AHB domain's copy of the core reset does likewise.
 
+On the routed layout after the mend
+-----------------------------------
+
+The same probe ran on the final database of runs/make_signoff_a83e7e9.rst (``6_final.odb``) with its
+slow-corner SPEF from the hand-off extraction, as ``run.sh a83e7e9 routed DIR``:
+
+=============  ======================================
+sweep          a83e7e9, routed, slow SPEF
+=============  ======================================
+notch, cycle   226 whole (226)
+notch, address 659 none, 645 whole (1,304)
+coef, cycle    226 read (226)
+coef, address  479 none, 825 read (1,304)
+read, cycle    226 okay (226)
+read, address  720 error, 988 okay (1,708)
+=============  ======================================
+
+No sweep gave a mixed word, a stale pair or a one-cycle ERROR. The probe's own OpenSTA session, which reads the SPEF of the
+slow corner alone, printed ``worst slack max 0.044`` and ``worst slack min -0.341``; that hold figure was
+not looked into, since the probe takes only the delays, and sign-off's hold check on the same layout passed
+at every corner.
+
 What was not run
 ----------------
 
-These netlists come from the clock tree stage with estimated wires, at the slow corner only (and the one
-fast-corner trial above). The SRAMs have a fixed delay instead of their Liberty timing.
+The netlists of the two earlier sweeps come from the clock tree stage with estimated wires; every sweep is at
+the slow corner only (but for the one fast-corner trial above). The SRAMs have a fixed delay instead of their
+Liberty timing.

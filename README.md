@@ -125,8 +125,8 @@ Open:
   sinks; neither the clock stage nor the ECO mends a clock net's fanout)
   and clk skew of 0.385 ns at slow after the ECO's clock plan, whose source
   on this layout was not analysed. The reset-window record
-  (runs/reset_window_probe.rst) was made on netlists of the clock tree
-  stage, not on this layout. The flow now runs 12 threads (release 1.2 ran
+  (runs/reset_window_probe.rst) shows the two windows before the mend and
+  none after it, on this layout too, with slow-corner delays only. The flow now runs 12 threads (release 1.2 ran
   8), so its stages do not repeat release 1.2's databases.
 - The specification asks the memory clock pins to arrive at or ahead of the
   register mean. At slow 13 of the 14 arrive after it, the latest those of

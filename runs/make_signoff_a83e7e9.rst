@@ -117,11 +117,11 @@ A0's sign-off
 -------------
 
 ``signoff run signoff/icc.toml`` ran beside the own checks. It was stopped during ``drc`` once two failures
-were known, so ``drc``, ``goals``, ``faults`` and ``record`` have no verdict on this layout::
+were known, so ``drc``, ``goals``, ``faults`` and ``record`` have no verdict on this layout. ``lock`` was not
+applicable in the clone, which had no locked copy beside it::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 4 s
     PASS  size         2 of 2 items passed, 38 s
     PASS  placement    3 of 3 items passed, 92 s

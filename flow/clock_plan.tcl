@@ -7,8 +7,8 @@
 # the project's clock report takes them. The aim is a window of the given width centred on the median sink:
 # - a far-sink buffer that drives register clock pins alone is taken out, since the buffers are there for the
 #   memories' clock-pin slew and on a flop only add a stage to a small load;
-# - a delay buffer of the tree (delaybuf_*) is taken out where sinks below it are late and none then falls under
-#   the window;
+# - a delay buffer of the tree (delaybuf_*), or a repeater of it, is taken out where sinks below it are late and
+#   none then falls under the window;
 # - a delay buffer goes in ahead of a tree buffer whose sinks are partly early and none then rises over it;
 # - sinks still early get a delay buffer for each group of them on one net;
 # each time at the highest buffers that qualify, then the arrivals are predicted again. The effect of an edit is
@@ -141,10 +141,48 @@ proc put_in {names} {
 
 read_spef $build_dir/parasitics_6_route/handoff/${design_name}_slow.spef
 set extracted [arrivals]
-# the cell delay of each delay buffer, which taking it out saves
+# A repeater is a buffer of the built tree whose one load is the next buffer: the tree builder sets one every
+# 200 um along a long branch. Taking one out leaves its branch one wire of up to 600 um, which a
+# 16-drive buffer of the tree drives with a slew well under the clock pins' limit.
+set max_repeater_span 600
+proc is_repeater {inst} {
+    global dbu max_repeater_span
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match clkbuf_trim_* $name] || [string match clkbuf_*_far_* $name]
+        || ![is_buffer $inst]} {
+        return 0
+    }
+    set loads {}
+    foreach iterm [[output_net $inst] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+        return 0
+    }
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        return 0
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [[lindex $loads 0] getAvgXY] found x1 y1
+    return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) <= $max_repeater_span * $dbu}]
+}
+
+# the cell delay of each delay buffer and repeater, which taking it out saves
 set saves {}
+set repeaters 0
 foreach inst [$block getInsts] {
-    if {[string match delaybuf_* [$inst getName]]} {
+    if {[string match delaybuf_* [$inst getName]] || [is_repeater $inst]} {
+        if {![string match delaybuf_* [$inst getName]]} {
+            incr repeaters
+        }
         set name [$inst getName]
         dict set saves $name [expr {[midway [find_pin $name/X]] - [midway [find_pin $name/A]]}]
     }
@@ -175,7 +213,8 @@ proc is_macro_pin {name} {
 
 set plan [open $build_dir/clock_plan.txt w]
 lassign [spread $extracted] first last
-puts [format "clock plan: %s extracted %.3f to %.3f ns, skew %.3f ns" $clock_port $first $last [expr {$last - $first}]]
+puts [format "clock plan: %s extracted %.3f to %.3f ns, skew %.3f ns; %d repeaters that may be taken out" $clock_port $first $last \
+    [expr {$last - $first}] $repeaters]
 
 # far-sink buffers on register clock pins alone
 set bypassed 0

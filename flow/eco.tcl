@@ -419,6 +419,73 @@ proc split_diode_fanout {limit} {
     return $count
 }
 
+# A clock net whose driver has more loads than the cells' fanout limit of 8: the tree builder's H-tree for hclk's
+# 86 sinks gave its root 16 buffers, and neither the tree builder nor the resizer mends a clock net's fanout. The
+# loads are halved by position across the wider side of their box until each group is within the limit, and each
+# group goes behind a 16-drive buffer at its centre, so every sink of the net gains the same one stage.
+proc fanout_groups {iterms limit} {
+    if {[llength $iterms] <= $limit} {
+        return [list $iterms]
+    }
+    set xs {}
+    set ys {}
+    set points {}
+    foreach iterm $iterms {
+        lassign [iterm_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+        lappend points [list $iterm $x $y]
+    }
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [fanout_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [fanout_groups [lrange $sorted $half end] $limit]]
+}
+proc split_clock_fanout {limit} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set groups [fanout_groups $loads $limit]
+        foreach group $groups {
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                set pin [sta::find_pin $name]
+                if {$pin eq "" || $pin eq "NULL"} {
+                    error "eco: no pin $name"
+                }
+                lappend pins $pin
+                lassign [iterm_xy $iterm] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set n [llength $group]
+            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -buffer_name clkbuf_split_$count \
+                -net_name clknet_split_$count -location [list [expr {$sum_x / double($n) / $dbu}] [expr {$sum_y / double($n) / $dbu}]]
+            incr count
+        }
+        puts "eco: clock net [$net getName] had [llength $loads] loads, now [llength $groups] buffers"
+    }
+    return $count
+}
+
 # Legalizes what the repair changed, routes the nets whose pins changed or moved, mends antennas, fills and
 # writes the stage.
 proc place_and_route {} {
@@ -550,6 +617,7 @@ remove_fillers
 record_layout
 global_route -start_incremental
 apply_clock_plan
+puts "eco: [split_clock_fanout 8] buffers put in on clock nets over the fanout limit"
 hold_spare_flops 1
 repair_electrical
 repair_design

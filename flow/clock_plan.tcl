@@ -7,8 +7,8 @@
 # the project's clock report takes them. The aim is a window of the given width centred on the median sink:
 # - a far-sink buffer that drives register clock pins alone is taken out, since the buffers are there for the
 #   memories' clock-pin slew and on a flop only add a stage to a small load;
-# - a delay buffer of the tree (delaybuf_*), or a repeater of it, is taken out where sinks below it are late and
-#   none then falls under the window;
+# - a delay buffer of the tree (delaybuf_*), or a repeater of it, is taken out where sinks below it are late, no
+#   memory clock pin then falls under the window and no register more than a delay buffer's stage under it;
 # - a delay buffer goes in ahead of a tree buffer whose sinks are partly early and none then rises over it;
 # - sinks still early get a delay buffer for each group of them on one net;
 # each time at the highest buffers that qualify, then the arrivals are predicted again. The effect of an edit is
@@ -142,11 +142,13 @@ proc put_in {names} {
 read_spef $build_dir/parasitics_6_route/handoff/${design_name}_slow.spef
 set extracted [arrivals]
 # A repeater is a buffer of the built tree whose one load is the next buffer: the tree builder sets one every
-# 200 um along a long branch. Taking one out leaves its branch one wire of up to 600 um, which a
-# 16-drive buffer of the tree drives with a slew well under the clock pins' limit.
-set max_repeater_span 600
+# 200 um along a long branch. Taking one out moves its load onto the net above, and that net's driver must then
+# reach all of its loads with at most 600 um of wire, counted from the driver to each load: a first plan that
+# looked at the removed branch alone took three repeaters out below one 4-load buffer, and the slew of that
+# buffer's 2 mm net made its fourth branch 0.12 ns later after routing than the placement estimate had said.
+set max_net_span 600
 proc is_repeater {inst} {
-    global dbu max_repeater_span
+    global dbu max_net_span
     set name [$inst getName]
     if {![string match clkbuf_* $name] || [string match clkbuf_trim_* $name] || [string match clkbuf_*_far_* $name]
         || ![is_buffer $inst]} {
@@ -161,18 +163,26 @@ proc is_repeater {inst} {
     if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
         return 0
     }
+    set input [$inst findITerm A]
     set driver ""
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    set others {}
+    foreach iterm [[$input getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
+        } elseif {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+            lappend others $iterm
         }
     }
     if {$driver eq ""} {
         return 0
     }
     lassign [$driver getAvgXY] found x0 y0
-    lassign [[lindex $loads 0] getAvgXY] found x1 y1
-    return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) <= $max_repeater_span * $dbu}]
+    set span 0
+    foreach iterm [concat $others $loads] {
+        lassign [$iterm getAvgXY] found x1 y1
+        set span [expr {$span + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return [expr {$span <= $max_net_span * $dbu}]
 }
 
 # the cell delay of each delay buffer and repeater, which taking it out saves
@@ -274,7 +284,22 @@ for {set round 0} {$round < 8} {incr round} {
             continue
         }
         lassign [range_of $now $sinks] lo hi
-        if {[dict exists $saves $name] && $hi > $high && $lo - [dict get $saves $name] >= $low} {
+        # A register that falls under the window gets a delay buffer in the sink round, which lifts it by a stage;
+        # a memory clock pin gets none, so it must stay in the window.
+        set flops [lsearch -all -inline -not -glob $sinks *u_macro/*]
+        set macros [lsearch -all -inline -glob $sinks *u_macro/*]
+        set floor_ok 1
+        if {[dict exists $saves $name]} {
+            set save [dict get $saves $name]
+            if {[llength $flops] && [lindex [range_of $now $flops] 0] - $save < $low - $stage_delay} {
+                set floor_ok 0
+            }
+            if {[llength $macros] && [lindex [range_of $now $macros] 0] - $save < $low} {
+                set floor_ok 0
+            }
+        }
+        if {[dict exists $saves $name] && $hi > $high && $floor_ok
+            && ([string match delaybuf_* $name] || [is_repeater [$block findInst $name]])} {
             set fanout [llength [[[[$block findInst $name] findITerm A] getNet] getITerms]]
             set loads [llength [[output_net [$block findInst $name]] getITerms]]
             if {$fanout + $loads - 3 <= 8} {
@@ -290,6 +315,10 @@ for {set round 0} {$round < 8} {incr round} {
     set ahead [highest $ahead]
     if {[llength $out] || [llength $ahead]} {
         foreach name $out {
+            # a repeater whose net above took another load in this round may no longer qualify
+            if {![string match delaybuf_* $name] && ![is_repeater [$block findInst $name]]} {
+                continue
+            }
             puts $plan "bypass $name"
             take_out [$block findInst $name]
             incr removed

@@ -1,0 +1,121 @@
+Timing ECO again on a83e7e9's routed layout: hclk root fanout and clk skew (commit 4bb464c)
+==========================================================================================
+
+The layout of the mended RTL in runs/make_signoff_a83e7e9.rst missed two limits: the ``hclk`` root buffer drove
+16 branch buffers against the cells' fanout limit of 8 (sign-off ``electrical``), and clk skew after the timing
+ECO was 0.385 ns at slow against the specification's 0.3 ns (the project's clock report). Both are mended in
+the timing ECO, the stage that writes ``6_final`` from the routed database, so this run made that stage and
+everything after it again on the same route stage.
+
+How the stages were made
+------------------------
+
+The run used the clone of runs/make_signoff_a83e7e9.rst under ``/var/cache``, moved to each commit named below
+with ``git pull``. Between a83e7e9 and 4bb464c only ``flow/eco.tcl``, ``flow/clock_plan.tcl``, the shift SDC
+and records changed, so the hashes of the committed inputs of every stage up to ``6_route`` were those of the
+files that made them (compared file by file against the stamps before the run), and make started at the timing
+ECO. ``make signoff`` ran with an empty ``HOME`` on cores 0 to 14, with the flow's 12 threads.
+
+The two changes
+---------------
+
+``hclk``'s root. The ECO now splits any clock net whose driver has more than 8 loads: the loads are halved by
+position across the wider side of their box until each group has 8 at most, and each group goes behind a
+16-drive buffer at its centre. On this layout the only such net is ``clknet_0_hclk``::
+
+    eco: clock net clknet_0_hclk had 16 loads, now 2 buffers
+
+clk skew. On the route stage's extracted arrivals, clk's sinks spread from 2.432 to 3.065 ns at slow. The
+sinks that stayed late after the plan of release 1.2 (up to 2.958 ns) lie in the west half of the south
+register tree, whose branch runs from the south tap at x = 1621 um back west through fanout-1 repeaters
+(``clkbuf_regs_0_clk`` at 1216, ``clkbuf_1_0_0`` at 1073, ``clkbuf_1_0_1`` at 843 um) before its four-way
+split at (811, 612) um; the plan could take out only delay buffers, and none lay above those sinks. Traced
+with the extracted slow SPEF on a83e7e9's final database, ``u_fft.op_bin[32]_reg/CLK`` arrived at 2.958 ns
+through 15 buffers, each 0.11 to 0.20 ns of cell delay.
+
+Three plans were predicted on a83e7e9's route database (``flow/clock_plan.tcl`` in a scratch build folder that
+links that database and its extracted SPEF):
+
+=========================================================  ==================  =============================
+plan                                                       predicted at slow   after routing
+=========================================================  ==================  =============================
+release 1.2's (delay buffers only; a83e7e9's run)          2.580 to 2.958 ns   2.573 to 2.958 ns (0.385 ns)
+repeaters too, a branch of up to 600 um (commit 6d3988a)   2.580 to 2.866 ns   2.574 to 2.984 ns (0.410 ns),
+                                                                               first ECO round
+repeaters where the net above spans 600 um at most, and    2.566 to 2.852 ns   this run, below
+registers a stage under the window (commit 4bb464c)
+=========================================================  ==================  =============================
+
+The plan of 6d3988a took out ``clkbuf_3_0_0``, ``clkbuf_3_1_0`` and ``clkbuf_3_2_0``, three repeaters below
+the 4-load buffer ``clkbuf_1_0_2_clk_south_regs``. Its net then carried three branches of about 500 um besides
+the fourth, and after routing the fourth branch (``clkbuf_3_3_0``) reached its buffer 0.141 ns after the driver
+against 0.057 ns before, with 0.216 ns of cell delay against 0.164 ns: its registers in ``u_resid`` arrived at
+2.984 ns where the placement estimate had said 2.866 ns. That run was stopped in its second ECO round; the
+figure comes from the first round's database and its extracted slow SPEF, read by
+``scripts/clock_report.tcl`` in a scratch folder.
+
+Commit 4bb464c lets a repeater go only where the net above then spans at most 600 um from its driver to its
+loads, and lets a register fall under the plan's window by up to one delay buffer's stage, since the sink round
+then lifts it; a memory clock pin must still stay in the window. The plan then took out
+``clkbuf_regs_0_clk`` and ``clkbuf_1_0_1_clk_south_regs``, both on single-load nets, with 10 delay buffers and
+one far-sink buffer, and put in 48 delay buffers::
+
+    clock plan: clk extracted 2.432 to 3.065 ns, skew 0.633 ns; 11 repeaters that may be taken out
+    clock plan: round 6 (sink), 11 delay buffers out and 48 in, predicted 2.566 to 2.852 ns, skew 0.286 ns
+    clock plan: 12 buffers out and 48 in, 0 sinks left under the window and 28 over it
+
+Timing ECO
+----------
+
+The stage read the route stage's extracted parasitics (as in a83e7e9's run)::
+
+    route slow setup worst -0.620 ns total -4.829 ns
+    route slow hold worst -0.084 ns total -0.392 ns
+    route fast setup worst 1.646 ns total 0.000 ns
+    route fast hold worst -0.121 ns total -1.532 ns
+    clk plan applied: 12 buffers taken out, 48 delay buffers put in
+    eco: clock net clknet_0_hclk had 16 loads, now 2 buffers
+
+Its first round (381 cells new, resized or moved, wires of 586 nets removed; a83e7e9's run had 156 and 334)
+ended at::
+
+    final slow setup worst -0.652 ns total -6.324 ns
+    final slow hold worst 0.182 ns total 0.000 ns
+    final fast setup worst 1.632 ns total 0.000 ns
+    final fast hold worst 0.048 ns total 0.000 ns
+
+The worst path, ``u_resid.e_data[25]_reg`` to ``u_resid.square_odd[23]_reg``, was launched at 2.861 ns and
+captured at 2.401 ns (slow, late and early arrivals), and passed a ``sg13g2_buf_1`` of the repair
+(``fanout41419``) driving 8 loads at 0.744 ns of slew: the plan's clock edits had moved registers of one unit
+apart by 0.46 ns. The second round (five groups of loads moved off nets that diodes took over the fanout
+limit, five drivers mended, 8 drivers sized on failing paths; 34 cells, 58 nets) ended at::
+
+    final slow setup worst 0.029 ns total 0.000 ns
+    final slow hold worst 0.181 ns total 0.000 ns
+    final fast setup worst 1.631 ns total 0.000 ns
+    final fast hold worst 0.046 ns total 0.000 ns
+
+and the third (one group, four drivers; 9 cells, 11 nets) ended the stage at 18:38::
+
+    final slow setup worst 0.052 ns total 0.000 ns
+    final slow hold worst 0.179 ns total 0.000 ns
+    final fast setup worst 1.631 ns total 0.000 ns
+    final fast hold worst 0.046 ns total 0.000 ns
+    eco: 0 routing violations
+    eco: 0 antenna violations
+
+Its last report of the flow's limits listed one pin, ``fanout41420/X`` with 10 loads against 8, as the ECO's
+timer counts them, diodes included.
+
+On the first round's database and its extracted slow SPEF, read in a scratch folder, the clock report gave::
+
+    clk   slow sinks  5998 (macros 14) insertion min 2.514 mean 2.659 max 2.850 ns skew 0.336 ns slew max 0.119 ns (macros 0.108 ns) at u_regs.coef_addr[0]_reg/CLK
+    clk   slow memory clock pins -0.075 to +0.191 ns from the mean
+    MISS clk skew 0.336 ns over 0.300 at slow
+
+The latest sinks were the clock pins of ``u_ovl.u_buffer`` (2.850 and 2.848 ns) and ``u_bin.u_held``
+(2.816 ns), each behind a far-sink ``sg13g2_buf_4`` (about 0.2 ns) at the end of the south memory branch, whose
+eleven delay buffers the plan may not take out while ``u_bin.u_coef``'s pin on the same branch stays in the
+window; without those three pins the latest sink was at 2.790 ns. The earliest were the registers of the south
+tree's west half (``u_bin.update_bin[20]_reg`` at 2.514 ns, 472 sinks under 2.55 ns in 66 leaf groups), which
+came out about 0.05 ns earlier than the plan's placement estimate had said once its two repeaters were out.

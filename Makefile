@@ -54,9 +54,11 @@ $(STAMPS)/%.sha256: FORCE | $(STAMPS)
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "inputs of $* changed"; fi
 
 # Synthesis reads design.json's top, files, includes and clock, not the bench's runs.
+# Its temporary file is the make's own too: two makes of one signoff run read it at once, and with a shared name
+# one moved it away under the other, which then stopped (mv: cannot stat).
 $(STAMPS)/design_synth.json: FORCE | $(STAMPS)
-	@python3 -c 'import json, sys; design = json.load(open("design.json")); design.pop("bench", None); print(json.dumps(design, indent=1, sort_keys=True))' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@python3 -c 'import json, sys; design = json.load(open("design.json")); design.pop("bench", None); print(json.dumps(design, indent=1, sort_keys=True))' > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(STAMPS)/synth.sha256: $(STAMPS)/design_synth.json
 

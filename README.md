@@ -40,21 +40,26 @@ No layout of this RTL has been signed off. The first flow run on it
 ended global route 1.5 ns short of setup, with notch section 2 split across
 the keep-out's corner; commit a83e7e9 widens the west column to 500 um and
 finds the router's access points again on the final placement. `make
-signoff` on a83e7e9 (runs/make_signoff_a83e7e9.rst; its stages up to global
-route made in the same clone before the commit, from inputs of the same
-content) routed A0 with 0 routing and 0 antenna violations, and its timing
-ECO ended at setup +0.044 ns (func, slow) and hold +0.054 ns (fast). It is
-not signed off: the sign-off command failed `electrical` (the `hclk` tree's
-root buffer drives 16 branch buffers against the fanout limit of 8) and
-`slack` in shift mode (the shift SDC's 12 ns input delays on `rst_n` and
-`hresetn` counted into their 7 ns `set_max_delay`; commit 39331fc takes
-them out, and with it `slack`, `corners`, `constrained`, `exceptions`, `sdc`
-and `crossings` passed on the same layout), and the project's clock
-report failed clk skew (0.385 ns at slow, 0.320 ns at typical, against
-0.3 ns). `drc`, `goals`, `faults` and `record` were stopped before their
-verdict, and B0's layout was not finished; 24 other checks passed. Release
+signoff` on a83e7e9 (runs/make_signoff_a83e7e9.rst) routed A0 with 0 routing
+and 0 antenna violations, and missed three limits: the `hclk` root buffer's
+fanout of 16 (sign-off `electrical`), `slack` in shift mode (mended in the
+shift SDC by commit 39331fc) and clk skew of 0.385 ns at slow against 0.3 ns
+(the project's clock report).
+
+The latest layout is that of commit 4bb464c (runs/make_signoff_4bb464c.rst):
+its timing ECO, run again on a83e7e9's route stage, puts the `hclk` root's
+16 loads behind two buffers, and its clock plan may take out repeaters of
+the clk tree. A0 routed with 0 routing and 0 antenna violations, setup
++0.052 ns (func, slow) and hold +0.046 ns (fast). Sign-off passed `slack`
+(39 of 39), `corners`, `clocks`, `gatesim`, `equiv`, `crossings` and the
+other checks that ended, and failed `electrical` on one pin: the output
+`u_ovl.u_buffer.u_macro/A_DOUT[9]` loads 64.68 fF against 64 fF at slow, a
+miss that the ECO's two-corner session did not list. The project's own
+checks passed 7 of 8; the clock report failed clk skew, 0.331 ns at slow
+(0.185 ns at typical, 0.157 ns at fast). So A0 is not signed off on this
+layout, and B0 was derived on it (see the run record for its state). Release
 1.2 (commit 7aa59e8), of the RTL before these mends, is the last
-signed-off layout, and every layout figure below comes from it.
+signed-off layout, and every layout figure in the table below comes from it.
 
 Release 1.2 (runs/make_signoff_7aa59e8.rst): one `make signoff` without a
 break from an empty build folder and an empty `HOME` (6 h 23 min) gave
@@ -118,15 +123,29 @@ on A0 and B0 (150 starts at the nominal rate, runs/update_start_probe.rst)
 measured the fourth edge, and the document now says so.
 
 Open:
-- A0 and B0 of the mended RTL are not signed off (runs/make_signoff_a83e7e9.rst),
+- A0 and B0 of the mended RTL are not signed off (runs/make_signoff_4bb464c.rst),
   so the layer XOR, the spare count and every layout figure of the table
-  belong to release 1.2's RTL. Two misses stand on A0's layout of
-  a83e7e9: the `hclk` root's fanout of 16 (the clock stage's H-tree for 86
-  sinks; neither the clock stage nor the ECO mends a clock net's fanout)
-  and clk skew of 0.385 ns at slow after the ECO's clock plan, whose source
-  on this layout was not analysed. The reset-window record
-  (runs/reset_window_probe.rst) shows the two windows before the mend and
-  none after it, on this layout too, with slow-corner delays only. The flow now runs 12 threads (release 1.2 ran
+  belong to release 1.2's RTL. On the layout of 4bb464c sign-off's
+  `electrical` fails on one memory output (64.68 fF against 64 fF at slow,
+  `u_ovl.u_buffer` A_DOUT[9]); a buffer after it, as the ECO gives other
+  memory outputs over the limit, is the expected mend, and judging the
+  ECO's electrical misses one corner to a session would find such pins.
+- clk skew on the mended RTL's layout stays over the specification's 0.3 ns
+  at slow after three attempts on a83e7e9's route stage: release 1.2's clock
+  plan gave 0.385 ns; a plan that also took out repeaters of up to 600 um
+  gave 0.410 ns after the ECO's first round (its long branches slowed a
+  shared buffer's net); the plan of 4bb464c, which keeps each net above a
+  removed repeater within 600 um, gave 0.331 ns (best figure; 0.185 ns at
+  typical and 0.157 ns at fast are within budget). What limits it: the
+  latest sinks are the clock pins of `u_ovl.u_buffer` and `u_bin.u_held`
+  (2.850 and 2.816 ns) behind far-sink buffers at the end of the south
+  memory branch, whose delay buffers stay while `u_bin.u_coef`'s pin on the
+  same branch must stay in the plan's window; the earliest are registers of
+  the south tree's west half (2.518 ns), which came out about 0.05 ns earlier
+  than the plan's placement estimate once its two repeaters were out.
+- The reset-window record (runs/reset_window_probe.rst) shows the two
+  windows before the mend and none after it, on a83e7e9's layout too, with
+  slow-corner delays only. The flow now runs 12 threads (release 1.2 ran
   8), so its stages do not repeat release 1.2's databases.
 - The specification asks the memory clock pins to arrive at or ahead of the
   register mean. At slow 13 of the 14 arrive after it, the latest those of

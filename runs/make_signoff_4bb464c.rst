@@ -119,3 +119,88 @@ eleven delay buffers the plan may not take out while ``u_bin.u_coef``'s pin on t
 window; without those three pins the latest sink was at 2.790 ns. The earliest were the registers of the south
 tree's west half (``u_bin.update_bin[20]_reg`` at 2.514 ns, 472 sinks under 2.55 ns in 66 leaf groups), which
 came out about 0.05 ns earlier than the plan's placement estimate had said once its two repeaters were out.
+
+Own checks
+----------
+
+A0's own checks passed 7 of 8: floorplan 11 of 11, layout, the feed file and its fault case, the scan shift
+through 8 chains (71,590 ns), the reset simulation (2,453.3 ns) and the hand-off read-back. The clock report
+failed at slow::
+
+    clk   slow sinks  5998 (macros 14) insertion min 2.518 mean 2.658 max 2.850 ns skew 0.331 ns slew max 0.119 ns (macros 0.108 ns) at u_regs.coef_addr[0]_reg/CLK
+    clk   slow memory clock pins -0.074 to +0.192 ns from the mean
+    hclk  slow sinks    86 (macros  0) insertion min 0.441 mean 0.447 max 0.452 ns skew 0.011 ns slew max 0.036 ns (macros 0.000 ns) at u_ahb.hrdata[28]_reg/CLK
+    MISS clk skew 0.331 ns over 0.300 at slow
+    clk   typ  sinks  5998 (macros 14) insertion min 1.642 mean 1.713 max 1.827 ns skew 0.185 ns slew max 0.090 ns (macros 0.066 ns) at u_regs.coef_addr[0]_reg/CLK
+    clk   fast sinks  5998 (macros 14) insertion min 1.116 mean 1.189 max 1.273 ns skew 0.157 ns slew max 0.073 ns (macros 0.042 ns) at u_regs.coef_addr[0]_reg/CLK
+
+This is the third attempt at clk skew on a83e7e9's route stage (0.385 ns, then 0.410 ns after the first ECO
+round, then 0.331 ns), and the limit stays open with 0.331 ns at slow as its best figure. The memory clock pins
+now arrive up to 0.192 ns after the register mean at slow (0.138 ns in a83e7e9's run).
+
+A0's sign-off
+-------------
+
+``signoff run signoff/icc.toml`` ran beside the own checks. At the time of writing ``drc``, ``goals``,
+``faults`` and ``record`` had not ended; the rest::
+
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  bench        16 of 16 items passed, 106 s
+    PASS  placement    3 of 3 items passed, 120 s
+    PASS  structure    7 of 7 items passed, 148 s
+    PASS  coverage     3 of 3 items passed, 188 s
+    PASS  grid         7 of 7 items passed, 243 s
+    PASS  antenna      1 of 1 items passed, 348 s
+    PASS  crossings    10 of 10 items passed, 373 s
+    PASS  equiv        6 of 6 items passed, 489 s
+    PASS  parasitics   3 of 3 items passed, 660 s
+    FAIL  electrical   17 of 19 items passed, 660 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_ovl.u_buffer.u_macro/A_DOUT[9] 64.68 fF (at most 64)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_ovl.u_buffer.u_macro/A_DOUT[9] 64.68 fF (at most 64)
+    PASS  macros       19 of 19 items passed, 665 s
+    PASS  slack        39 of 39 items passed, 665 s
+    PASS  corners      12 of 12 items passed, 677 s
+    PASS  gatesim      24 of 24 items passed, 1164 s
+    PASS  clocks       16 of 16 items passed, 1219 s
+    PASS  exceptions   3 of 3 items passed, 1219 s
+    PASS  constrained  19 of 19 items passed, 1219 s
+    PASS  sdc          23 of 23 items passed, 1221 s
+    PASS  mutants      2 of 2 items passed, 1509 s
+    PASS  power        4 of 4 items passed, 1543 s
+    PASS  routing      6 of 6 items passed, 2320 s
+    PASS  rtl          7 of 7 items passed, 2448 s
+    PASS  ir           2 of 2 items passed, 2629 s
+    PASS  lvs          13 of 13 items passed, 2981 s
+
+The fanout items of ``electrical`` pass: the ``hclk`` root split mended them. The capacitance miss is 0.68 fF on
+one memory output at slow, which the ECO's last report (two corners in one session) did not list; the same
+kind of miss ended the memory clock attempt of runs/memory_clock_leaf_nets.rst.
+
+B0
+--
+
+B0's branch of ``make signoff`` stopped at its start: both branches made the synthesis stamp at once, and one
+moved its shared temporary file from under the other (``mv: cannot stat
+build/icc/stamps/design_synth.json.new``), so B0's sign-off ran with no layout and failed. Commit 841cf54 names
+that file by the make's process. B0's branch (``make b0``, then ``make b0-checks`` and ``make b0-handoff``
+beside ``signoff run signoff/icc_b0.toml``, as in the Makefile) was started again by hand in the same clone at
+19:11, on 841cf54, once A0's own checks had ended. Its stage printed::
+
+    eco: the patch maps to 22 gates and 3 flops
+    eco: spares chosen in 40 restarts, patch wire 13193 um to 8180 um, worst slack estimate -0.20 ns to 0.04 ns
+    eco: update_exceeds on spare_10_6_flop, update_suppress on spare_8_3_flop, update_skipped on spare_8_6_flop
+    eco: patch proved against A0 and the RTL's next state (write and memory enables, STATUS read data, three flops)
+    eco: 25 spare cells used, wires of 67 nets routed again
+    eco: 4 antenna nets after the first route: _063940_, _063947_, b0_status_shown, b0_rdata_d
+    eco: 16 antenna jumpers written into the guides
+    eco: 0 antenna loads, 25 spare cells used in all, wires of 0 nets routed again
+    eco: all 224526 cells as in A0
+
+Outcome
+-------
+
+No sign-off. A0 of the mended RTL on this layout meets setup and hold in both modes at every corner with 0
+routing and 0 antenna violations, and its ``hclk`` tree is within the fanout limit, but it fails sign-off's
+``electrical`` on one memory output (64.68 fF against 64 fF at slow) and the project's clock report (clk skew
+0.331 ns at slow against 0.3 ns).

@@ -204,3 +204,6 @@ No sign-off. A0 of the mended RTL on this layout meets setup and hold in both mo
 routing and 0 antenna violations, and its ``hclk`` tree is within the fanout limit, but it fails sign-off's
 ``electrical`` on one memory output (64.68 fF against 64 fF at slow) and the project's clock report (clk skew
 0.331 ns at slow against 0.3 ns).
+
+The routed layout of A0 on this run is runs/routed_4bb464c.png, drawn from ``build/icc/6_final.gds`` by
+``scripts/gds_picture.py`` (the command of ``make routed-picture``, with its output named for this run).

@@ -197,13 +197,45 @@ beside ``signoff run signoff/icc_b0.toml``, as in the Makefile) was started agai
     eco: 0 antenna loads, 25 spare cells used in all, wires of 0 nets routed again
     eco: all 224526 cells as in A0
 
+Its spare count and layer XOR (``make b0-checks``) then passed 4 of 4::
+
+    spares: 25 used of 2630 (3 flops), limit 30
+    pass spare count
+    pass xor: 5 layers below Metal1 equal
+    XOR fault found: one moved cell
+
+B0's sign-off started when ``make b0`` ended (about 20:25) and ended at 21:03::
+
+    SIGNOFF FAIL icc_b0 (not signed off): 24 passed; failed: antenna, drc, lvs, slack, electrical, faults, record; not applicable: lock, rebuilt, levels
+
+with ``frozen`` 7 of 7, ``goals`` 5 of 5, ``bench`` 16 of 16, ``equiv`` 6 of 6, ``gatesim`` 24 of 24 and
+``routing`` 6 of 6 among those that passed, and::
+
+    ERROR drc          error run: files.gds: there is no file build/b0/6_final.gds
+    ERROR lvs          error run: files.gds: there is no file build/b0/6_final.gds
+    FAIL  antenna      3 nets break an antenna rule: _063940_ on Metal3 at spare_7_6_and2_0/B (ratio 260.58, at most 200.00), _063947_ on Metal3 at spare_11_6_xnor2_0/B (ratio 299.37, at most 200.00), b0_rdata_d on Metal4 at u_regs.rsp_rdata[11]_reg/D (ratio 352.36, at most 200.00)
+    FAIL  electrical   capacitance/func/slow_1p08V_125C: worst u_ovl.u_buffer.u_macro/A_DOUT[9] 67.84 fF (at most 64), and in shift
+    FAIL  slack        setup/func/slow_1p08V_125C: -0.15291 ns (at least 0), u_regs.coef_req_reg/Q to u_regs.rsp_rdata[0]_reg/D; 2 of 12263 endpoints miss, by 0.249 ns in all
+    ERROR faults       6 of 7 items passed; b0_moved_cell: Unable to open file .../build/b0//6_final.gds
+    FAIL  record       excepted_endpoints, setup_slack_ns and wire_length_um against release 1.2's record
+
+B0's GDS was missing while its sign-off ran: ``make b0-handoff``, started beside it, began B0's ECO again at
+about 20:25 (``build/b0/logs/eco_b0.log`` was rewritten from then on), although ``make b0`` had just made the
+stage and ``make b0-checks`` had read its GDS. Why make judged the stage out of date was not found in this
+session; the second ECO was stopped at 21:13, unfinished. Which of B0's figures above come from the first
+ECO's database and which were read while the second rewrote the folder was not established, so they stand
+only as what this sign-off printed. The B0 stage's own antenna check had found no net left after its 16
+jumpers, and sign-off found three.
+
 Outcome
 -------
 
 No sign-off. A0 of the mended RTL on this layout meets setup and hold in both modes at every corner with 0
 routing and 0 antenna violations, and its ``hclk`` tree is within the fanout limit, but it fails sign-off's
 ``electrical`` on one memory output (64.68 fF against 64 fF at slow) and the project's clock report (clk skew
-0.331 ns at slow against 0.3 ns).
+0.331 ns at slow against 0.3 ns). ``drc``, ``goals``, ``faults`` and ``record`` of A0 had not ended when this
+record was written. B0 on it used 25 spares with the layer XOR clean, and its sign-off failed, in part on a
+folder that a second run of its stage was rewriting.
 
 The routed layout of A0 on this run is runs/routed_4bb464c.png, drawn from ``build/icc/6_final.gds`` by
 ``scripts/gds_picture.py`` (the command of ``make routed-picture``, with its output named for this run).

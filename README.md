@@ -57,7 +57,13 @@ other checks that ended, and failed `electrical` on one pin: the output
 miss that the ECO's two-corner session did not list. The project's own
 checks passed 7 of 8; the clock report failed clk skew, 0.331 ns at slow
 (0.185 ns at typical, 0.157 ns at fast). So A0 is not signed off on this
-layout, and B0 was derived on it (see the run record for its state). Release
+layout. B0 was derived on it: 25 spares used (limit 30) and the layer XOR
+clean below Metal1 (`make b0-checks` 4 of 4), but its sign-off failed
+(`antenna` on three patch nets, `slack` -0.153 ns at slow on
+`u_regs.coef_req_reg` to `u_regs.rsp_rdata[0]_reg`, the same memory-output
+`electrical` miss, and `drc`, `lvs` and a fault case without B0's GDS, which
+a second, unexplained run of B0's stage under `make b0-handoff` was
+rewriting). Release
 1.2 (commit 7aa59e8), of the RTL before these mends, is the last
 signed-off layout, and every layout figure in the table below comes from it.
 
@@ -130,6 +136,12 @@ Open:
   `u_ovl.u_buffer` A_DOUT[9]); a buffer after it, as the ECO gives other
   memory outputs over the limit, is the expected mend, and judging the
   ECO's electrical misses one corner to a session would find such pins.
+- B0 on the layout of 4bb464c: three patch nets over the antenna ratio at
+  sign-off after the stage's own check passed them, setup -0.153 ns on one
+  patch path, and a second run of B0's stage that `make b0-handoff` began
+  after `make b0` had made it (why make judged it out of date was not
+  found). Commit 841cf54 mends a race of the synthesis stamp that stopped
+  B0's branch of `make signoff` at its start in that run.
 - clk skew on the mended RTL's layout stays over the specification's 0.3 ns
   at slow after three attempts on a83e7e9's route stage: release 1.2's clock
   plan gave 0.385 ns; a plan that also took out repeaters of up to 600 um

@@ -60,3 +60,4 @@ make_signoff_a83e7e9_a0,6_route,-0.620,-4.829,-0.121,0,0,
 make_signoff_a83e7e9_a0,6_final,0.044,0,0.054,0,0,
 eco_6d3988a_round1,6_final,-0.178,-0.505,0.039,0,,
 make_signoff_4bb464c_a0,6_final,0.052,0,0.046,0,0,
+make_signoff_4bb464c_b0,b0,-0.153,-0.249,0.046,0,,

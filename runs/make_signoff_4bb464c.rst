@@ -141,8 +141,8 @@ now arrive up to 0.192 ns after the register mean at slow (0.138 ns in a83e7e9's
 A0's sign-off
 -------------
 
-``signoff run signoff/icc.toml`` ran beside the own checks. At the time of writing ``drc``, ``goals``,
-``faults`` and ``record`` had not ended; the rest::
+``signoff run signoff/icc.toml`` ran beside the own checks. It was stopped during ``drc`` (see Outcome), so
+``drc``, ``goals``, ``faults`` and ``record`` have no verdict; the rest::
 
     PASS  design       14 of 14 items passed, 4 s
     PASS  size         2 of 2 items passed, 41 s
@@ -233,8 +233,8 @@ Outcome
 No sign-off. A0 of the mended RTL on this layout meets setup and hold in both modes at every corner with 0
 routing and 0 antenna violations, and its ``hclk`` tree is within the fanout limit, but it fails sign-off's
 ``electrical`` on one memory output (64.68 fF against 64 fF at slow) and the project's clock report (clk skew
-0.331 ns at slow against 0.3 ns). ``drc``, ``goals``, ``faults`` and ``record`` of A0 had not ended when this
-record was written. B0 on it used 25 spares with the layer XOR clean, and its sign-off failed, in part on a
+0.331 ns at slow against 0.3 ns). ``drc``, ``goals``, ``faults`` and ``record`` of A0 had no verdict: the run was
+stopped at 21:41, during ``drc``, so that nothing of it ran beside the repository's CI. B0 on it used 25 spares with the layer XOR clean, and its sign-off failed, in part on a
 folder that a second run of its stage was rewriting.
 
 The routed layout of A0 on this run is runs/routed_4bb464c.png, drawn from ``build/icc/6_final.gds`` by

@@ -129,6 +129,35 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
+# A memory output is held to 90% of its 64 fF limit at the slow corner. Its net can only be mended by a buffer
+# after the memory, and a miss that first shows in the last round's extraction stays in the layout: on 4bb464c
+# u_ovl.u_buffer.u_macro/A_DOUT[9] read 64.68 fF after the third round, and B0's metal change raised it to 67.84 fF.
+set macro_cap_limit 0.064e-12
+set macro_cap_margin 0.9
+proc macro_cap_misses {} {
+    global block macro_cap_limit macro_cap_margin
+    set scene [sta::find_scene slow]
+    set limit [expr {$macro_cap_limit * $macro_cap_margin}]
+    set misses {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            set cap [$net capacitance $scene max]
+            if {$cap > $limit} {
+                lappend misses [list capacitance [get_full_name $pin] [format %.4f [expr {$limit * 1e12}]] \
+                    [format %.4f [expr {$cap * 1e12}]]]
+            }
+        }
+    }
+    return $misses
+}
+
 # pins over a slew or capacitance limit at any corner, with the limit and the value
 # The violator list leaves out a capacitance miss of under 1 fF (u_bin.u_coef.u_macro/A_DOUT[23], 64.7 fF against
 # 64 fF), which the report of the worst pin shows, so that report is read as well.
@@ -148,7 +177,7 @@ proc electrical_misses {} {
             }
         }
     }
-    return $misses
+    return [concat $misses [macro_cap_misses]]
 }
 
 # A stage on a failing path whose output slew is over the limit at slow loses most of its delay to its own load.

@@ -173,16 +173,17 @@ own-checks: gds views handoff
 # Both revisions once A0's final database and layout exist. A0's branch writes its views, then runs its own checks
 # and sign-off; beside it B0's branch runs the ECO on A0's final database, then B0's sign-off beside B0's checks
 # and views, since the sign-off reads neither. The critical path is A0's flow, B0's ECO and B0's sign-off. Each
-# step runs whatever the ones before it found, each revision's lines go to its own log, and make fails if any step
-# fails.
+# step runs whatever the ones before it found, except that B0's checks and sign-off wait for B0's stage to end
+# well: run after a failed stage, each check would start the stage again on the same folder. Each revision's
+# lines go to its own log, and make fails if any step fails.
 signoff: $(BUILD)/6_final.gds
 	@( status=0; \
 	  $(MAKE) --no-print-directory gds views handoff || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(SIGNOFF) run signoff/icc.toml || status=1; \
 	  exit $$status ) > $(LOGS)/signoff_a0.log 2>&1 & a0=$$!; \
-	( status=0; \
-	  $(MAKE) --no-print-directory b0 || status=1; \
+	( $(MAKE) --no-print-directory b0 || { echo "B0's stage failed: its checks and sign-off not run"; exit 1; }; \
+	  status=0; \
 	  ( status=0; \
 	    $(MAKE) --no-print-directory b0-checks || status=1; \
 	    $(MAKE) --no-print-directory b0-handoff || status=1; \

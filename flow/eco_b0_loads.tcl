@@ -66,8 +66,8 @@ proc load_report_pins {report_file} {
 
 # Joins free spare gates within radius_um of each pin over the ratio to the pin's net, nearest first, until the
 # pin's estimated ratio, with the pin's own gate area as the part's, is at most share of the limit. Returns
-# {net pin load ratio estimate} for each load, and stops with an error when more than limit spares would be
-# used or a pin finds no load.
+# {net pin load ratio estimate} for each load; at most limit spares are taken. A pin that finds no load, or
+# not enough before the limit, is named and left for the stage's last antenna check, which sign-off repeats.
 proc antenna_loads {block pins gate_areas radius_um share limit} {
     set micron [$block getDbUnitsPerMicron]
     set loads {}
@@ -106,6 +106,11 @@ proc antenna_loads {block pins gate_areas radius_um share limit} {
             if {$area >= $needed} {
                 break
             }
+            if {[dict size $taken] >= $limit} {
+                puts "eco: antenna loads: the $limit spares left are taken, $inst_name/$pin_name left at [format %.2f \
+                    [expr {$ratio * $pin_area / $area}]] estimated"
+                break
+            }
             set load [lindex $candidate 1]
             set load_master [[$load getMaster] getName]
             clear_dont_touch $load
@@ -126,10 +131,7 @@ proc antenna_loads {block pins gate_areas radius_um share limit} {
                 [format %.2f [expr {$ratio * $pin_area / $area}]]]
         }
         if {$area == $pin_area} {
-            error "antenna loads: no free spare gate within $radius_um um of $inst_name/$pin_name"
-        }
-        if {[dict size $taken] > $limit} {
-            error "antenna loads: [dict size $taken] loads needed, over the $limit spares left"
+            puts "eco: antenna loads: no free spare gate within $radius_um um of $inst_name/$pin_name, left as it is"
         }
     }
     return $loads

@@ -44,6 +44,22 @@ set status_bits {
 set flag_read_reg u_regs.rsp_rdata[11]_reg
 set spare_limit 30
 
+# A0's timing on its own extraction, for the choice of the select's nets and of the spares
+set ::clock_tree_built 1
+read_constraints
+# test_mode and scan_en are static in both sign-off modes, so paths from them are left out, as in the flow's
+# other stages; without this the stage's whole-design figures read the scan enable's tree against the
+# functional clock (-3.35 ns at u_ahb.req_wdata[30]_reg/SCE on the release layout).
+set_false_path -from [get_ports {test_mode scan_en}]
+# A0's own extraction of its final database, which the timing ECO writes beside it
+foreach corner {slow fast} {
+    set spef $build_dir/parasitics_6_final/handoff/${design_name}_$corner.spef
+    if {![file exists $spef]} {
+        error "no extraction of A0 at $spef"
+    }
+    read_spef -corner $corner $spef
+}
+
 # STATUS read select and clear, by function
 lassign [match_status_nets $status_bits $work_dir $liberty] select_literals clear_literal
 puts "eco: STATUS read select as [join [lmap literal $select_literals {literal_text $literal}] { & }],\
@@ -292,8 +308,27 @@ proc resolve {signal} {
     }
     return $signal
 }
-set gates [expr {[llength $cells] + 3}]
 puts "eco: the patch maps to [llength $cells] gates and 3 flops"
+
+# The select reads A0 nets whose own paths then carry the patch's wire as well: on 4bb464c's A0, 215 um added to
+# _064286_, an sg13g2_nand2_2 with 0.637 ns of slack, made A0's path from u_regs.coef_req_reg to
+# u_regs.rsp_rdata[0]_reg miss by 0.153 ns. A select net whose driver has under 1 ns of slack on A0's extraction
+# is therefore read through a free and2 spare with both inputs on it, which the choice places beside the driver.
+foreach signal [lsort [dict keys $ports]] {
+    if {![string match select_* $signal]} {
+        continue
+    }
+    set slack [net_driver_slack $block [dict get $ports $signal]]
+    if {$slack >= 1.0} {
+        continue
+    }
+    set tap ${signal}_a0
+    dict set ports $tap [dict get $ports $signal]
+    dict unset ports $signal
+    lappend cells [list sg13g2_and2_1 tap_$signal [dict create A $tap B $tap X $signal]]
+    puts [format "eco: select net %s (driver slack %.3f ns) read through a spare and2" [dict get $ports $tap] $slack]
+}
+set gates [expr {[llength $cells] + 3}]
 if {$gates > $spare_limit} {
     error "the patch needs $gates spare cells, over $spare_limit"
 }
@@ -326,13 +361,6 @@ foreach inst [$block getInsts] {
 set spare_pool $spares_free
 
 # A late clock at a flop leaves its D path more time, so the choice reads each spare flop's clock latency.
-set ::clock_tree_built 1
-read_constraints
-# test_mode and scan_en are static in both sign-off modes, so paths from them are left out, as in the flow's
-# other stages; without this the stage's whole-design figures read the scan enable's tree against the
-# functional clock (-3.35 ns at u_ahb.req_wdata[30]_reg/SCE on the release layout).
-set_false_path -from [get_ports {test_mode scan_en}]
-estimate_parasitics -placement
 set flop_latency {}
 foreach inst [dict get $spare_pool sg13g2_sdfrbp_1] {
     dict set flop_latency $inst [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
@@ -546,22 +574,29 @@ while {[llength $pending]} {
     set pending $left
 }
 
-# Arrival at the patch's inputs and required time at its outputs come from A0 on placement parasitics. Inside the
+# Arrival at the patch's inputs, required time at its outputs and the slack of the A0 drivers that it loads come
+# from A0's extraction, where a wire added to an A0 net must fit in its driver's slack. Inside the
 # patch a stage takes 0.3 ns plus a delay for each um of net length, fitted to the slow corner's placement
 # estimate of the first choices: 0.8 ps for the cells with a buffered output (mux2, and2, or2), 3 ps for xnor2,
 # 2 ps for the other spares and the A0 drivers.
 set stage_delay 0.3
 set wire_delay 0.002
+# On 4bb464c's A0, 215 um added to the STATUS read select _064286_ (an sg13g2_nand2_2 with 0.637 ns of slack on
+# A0's extraction) cost A0's path from u_regs.coef_req_reg to u_regs.rsp_rdata[0]_reg 0.79 ns once routed,
+# through the slower slew of every stage after it, so an A0 driver's slack is charged 4 ps for each um added.
+set tap_delay 0.004
 set drive_delay {sg13g2_mux2_1 0.0008 sg13g2_and2_1 0.0008 sg13g2_or2_1 0.0008 sg13g2_xnor2_1 0.003}
 set flop_output_delay 0.6
 set flop_required [expr {[get_property [get_clocks clk] period] - 0.2 - 0.4}]
 set source_arrival {}
+set driver_slack {}
 foreach signal $net_signals {
     if {[dict exists $fixed_driver $signal]} {
         set driver [net_driver [$block findNet [dict get $ports $signal]]]
         set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
         dict set source_arrival $signal [expr {max([get_property $pin arrival_max_rise], \
             [get_property $pin arrival_max_fall])}]
+        dict set driver_slack $signal [get_property $pin slack_max]
     }
 }
 set output_required {}
@@ -592,10 +627,11 @@ proc choice_cost {} {
     global net_signals net_objects fixed_points fixed_length fixed_driver place gate_order gate_inputs \
         net_driver gate_output stage_delay wire_delay slew_length choice_lengths choice_slack flop_input \
         flop_latency spare_of source_arrival output_required flop_output_delay flop_required object_master \
-        drive_delay tight_length
+        drive_delay tight_length driver_slack tap_delay
     set wire 0.0
     set over 0.0
     set arrival {}
+    set late -1e9
     foreach signal $net_signals {
         set xs {}
         set ys {}
@@ -625,6 +661,9 @@ proc choice_cost {} {
         if {[dict exists $source_arrival $signal]} {
             dict set arrival $signal [expr {[dict get $source_arrival $signal]
                 + $wire_delay * ($length - [dict get $fixed_length $signal])}]
+            # the wire added to an A0 net delays A0's own paths through its driver as well
+            set late [expr {max($late, $tap_delay * ($length - [dict get $fixed_length $signal])
+                - [dict get $driver_slack $signal])}]
         } elseif {[dict exists $net_driver $signal] && [dict exists $flop_input [dict get $net_driver $signal]]} {
             set latency [dict get $flop_latency [dict get $spare_of [dict get $net_driver $signal]]]
             dict set arrival $signal [expr {$latency + $flop_output_delay + $wire_delay * $length}]
@@ -642,7 +681,6 @@ proc choice_cost {} {
         set slope [expr {[dict exists $drive_delay $master] ? [dict get $drive_delay $master] : $wire_delay}]
         dict set arrival $signal [expr {$start + $stage_delay + $slope * [dict get $choice_lengths $signal]}]
     }
-    set late -1e9
     dict for {object signal} $flop_input {
         set required [expr {[dict get $flop_latency [dict get $spare_of $object]] + $flop_required}]
         set late [expr {max($late, [dict get $arrival $signal] - $required)}]
@@ -1073,7 +1111,7 @@ detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 # over the ratio has its gate pins joined to it through Metal5 jumpers written into its guides
 # (flow/eco_b0_hops.tcl) and is routed again once; on the release layout that took three of five nets off the
 # list (runs/b0_antenna_jumpers.rst). A second round of jumpers would find the same guides. A pin still over
-# the ratio then gets antenna loads (flow/eco_b0_loads.tcl): free spare gates of its cluster, within 20 um,
+# the ratio then gets antenna loads (flow/eco_b0_loads.tcl): free spare gates within 40 um,
 # with every input on its net, until the ratio estimated with the pin's own gate area is at most 60% of the
 # limit. Each load counts against the limit of spare cells, and the changed nets are routed again once; what
 # remains is reported for sign-off.
@@ -1091,7 +1129,7 @@ if {$antennas > 0} {
     file copy -force $out_dir/antenna.rpt $out_dir/antenna_jumpers.rpt
     set terms_jumpers [net_terms $block]
     global_route -start_incremental
-    set loads [antenna_loads $block [load_report_pins $out_dir/antenna.rpt] [load_gate_areas $cell_lef] 20 0.6 \
+    set loads [antenna_loads $block [load_report_pins $out_dir/antenna.rpt] [load_gate_areas $cell_lef] 40 0.6 \
         [expr {$spare_limit - $gates}]]
     set handle [open $out_dir/spares_used.rpt a]
     foreach load $loads {

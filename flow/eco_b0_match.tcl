@@ -271,6 +271,20 @@ proc match_status_nets {status_bits work_dir liberty} {
     return [list $found_select $found_clear]
 }
 
+# worst setup slack at the driver of a net, or a large number for a net without a driving cell
+proc net_driver_slack {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "no net $name"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+        }
+    }
+    return 1e9
+}
+
 proc literal_signal {literal suffix ties} {
     lassign $literal name polarity
     set signal [cone_signal $name $suffix {} $ties]

@@ -508,19 +508,32 @@ proc iterm_point {iterm} {
     }
     return [list [expr {$x / $micron}] [expr {$y / $micron}]]
 }
+# A0's own extent of each boundary net, the pins that the patch moves included, against which the patch's
+# growth of the net is judged
 set fixed_points {}
 set fixed_length {}
 set fixed_driver {}
+set a0_length {}
 foreach signal $net_signals {
     set points {}
+    set a0_points {}
     if {[dict exists $ports $signal] && [dict get $ports $signal] ne ""} {
         foreach iterm [[$block findNet [dict get $ports $signal]] getITerms] {
+            lappend a0_points [iterm_point $iterm]
             if {$iterm ni $moved_iterms} {
                 lappend points [iterm_point $iterm]
             }
         }
         dict set fixed_driver $signal 1
     }
+    set extent 0.0
+    if {[llength $a0_points]} {
+        set xs [lmap point $a0_points {lindex $point 0}]
+        set ys [lmap point $a0_points {lindex $point 1}]
+        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    }
+    dict set a0_length $signal $extent
     dict for {name iterms} $output_sinks {
         if {[resolve $name] eq $signal} {
             foreach iterm $iterms {
@@ -618,7 +631,9 @@ set slew_length 450.0
 
 # A0's STATUS read data has little slack after extraction, and the estimate read its path 0.86 ns better than
 # routing did once the OR of bit 11 stood 456 um away (runs/b0_registered_compare.rst). Its two nets may grow by
-# 60 um at most, so that the OR stays beside the register.
+# 60 um at most beyond A0's net to the register, so that the OR stays beside the register. (On 4bb464c's A0,
+# whose read data buffer stands 517 um from the register, the limit counted from the buffer alone, and the OR
+# stood beside the buffer with 501 um of new wire into the register's D, over the antenna ratio at 352.)
 set tight_length {}
 foreach name {rdata_a0 rdata_d} {
     dict set tight_length [resolve $name] 60.0
@@ -627,7 +642,7 @@ proc choice_cost {} {
     global net_signals net_objects fixed_points fixed_length fixed_driver place gate_order gate_inputs \
         net_driver gate_output stage_delay wire_delay slew_length choice_lengths choice_slack flop_input \
         flop_latency spare_of source_arrival output_required flop_output_delay flop_required object_master \
-        drive_delay tight_length driver_slack tap_delay
+        drive_delay tight_length driver_slack tap_delay a0_length
     set wire 0.0
     set over 0.0
     set arrival {}
@@ -653,7 +668,8 @@ proc choice_cost {} {
             set wire [expr {$wire + 2 * $length}]
         }
         if {[dict exists $tight_length $signal]} {
-            set limit [expr {[dict get $fixed_length $signal] + [dict get $tight_length $signal]}]
+            set limit [expr {max([dict get $fixed_length $signal], [dict get $a0_length $signal])
+                + [dict get $tight_length $signal]}]
         } else {
             set limit [expr {max($slew_length, [dict get $fixed_length $signal])}]
         }
@@ -662,8 +678,8 @@ proc choice_cost {} {
             dict set arrival $signal [expr {[dict get $source_arrival $signal]
                 + $wire_delay * ($length - [dict get $fixed_length $signal])}]
             # the wire added to an A0 net delays A0's own paths through its driver as well
-            set late [expr {max($late, $tap_delay * ($length - [dict get $fixed_length $signal])
-                - [dict get $driver_slack $signal])}]
+            set late [expr {max($late, $tap_delay * max(0.0, $length - max([dict get $fixed_length $signal],
+                [dict get $a0_length $signal])) - [dict get $driver_slack $signal])}]
         } elseif {[dict exists $net_driver $signal] && [dict exists $flop_input [dict get $net_driver $signal]]} {
             set latency [dict get $flop_latency [dict get $spare_of [dict get $net_driver $signal]]]
             dict set arrival $signal [expr {$latency + $flop_output_delay + $wire_delay * $length}]

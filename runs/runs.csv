@@ -61,3 +61,5 @@ make_signoff_a83e7e9_a0,6_final,0.044,0,0.054,0,0,
 eco_6d3988a_round1,6_final,-0.178,-0.505,0.039,0,,
 make_signoff_4bb464c_a0,6_final,0.052,0,0.046,0,0,
 make_signoff_4bb464c_b0,b0,-0.153,-0.249,0.046,0,,
+make_signoff_7d003c4_a0,6_final,0.028,0,0.048,0,0,
+make_signoff_7d003c4_b0_first,b0,0.024,0,0.051,0,,

@@ -1,19 +1,19 @@
 name,figure,value
 icc,bench_frame_cycles,970
 icc,bench_latency_cycles,1285
-icc,cell_area_um2,1.29414e+06
+icc,cell_area_um2,1.31743e+06
 icc,core_area_um2,3.50128e+06
 icc,die_area_um2,3.58533e+06
-icc,excepted_endpoints,12016
+icc,excepted_endpoints,12172
 icc,exceptions,16
-icc,hold_slack_ns,0.047897
+icc,hold_slack_ns,0.047918
 icc,max_delays_ns,7
 icc,period_ns,7.142
-icc,power_mw,108.414
-icc,setup_slack_ns,0.118778
-icc,synth_cells,80596
-icc,timed_endpoints,35571
-icc,wire_length_um,4.87851e+06
+icc,power_mw,110.228
+icc,setup_slack_ns,0.028317
+icc,synth_cells,80274
+icc,timed_endpoints,36071
+icc,wire_length_um,5.02946e+06
 icc_b0,bench_frame_cycles,970
 icc_b0,bench_latency_cycles,1285
 icc_b0,cell_area_um2,1.29414e+06

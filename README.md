@@ -20,52 +20,32 @@ is in runs/routed.png (`scripts/gds_picture.py`).
 
 ## Status
 
-The RTL on main is not signed off. It mends five faults found after release
-1.2 (the design review's F1 to F5): the notch cascade takes NOTCH_CTRL, and
-each section a NOTCH_C write, once for each accepted sample; a coefficient
-access waits only while a pass or an update uses C, so a stopped input no
-longer holds the bus; the notch coefficient is bounded one step inside
--1.0 and 1.0; and each clock domain takes the other's reset through a
-two-flop copy on its own clock, with four-flop handshake synchronizers, so
-that a reset of one domain reaches the other's registers and responses only
-on a clock edge. The specification, the interface document, the reference
-model, the testbench and B0's patches follow, with nine further corrections
-of the two documents. On commit e590281 the sign-off command's function
-checks passed: design 14 of 14, bench 16 of 16, coverage 3 of 3 (99.80% of
-lines, 98.9% of branches) and mutants 2 of 2 (27 of 30, 16 of 20 in control
-logic).
+The RTL on main mends five faults found after release 1.2 (the design
+review's F1 to F5): the notch cascade takes NOTCH_CTRL, and each section a
+NOTCH_C write, once for each accepted sample; a coefficient access waits only
+while a pass or an update uses C, so a stopped input no longer holds the bus;
+the notch coefficient is bounded one step inside -1.0 and 1.0; and each clock
+domain takes the other's reset through a two-flop copy on its own clock, with
+four-flop handshake synchronizers, so that a reset of one domain reaches the
+other's registers and responses only on a clock edge. The specification, the
+interface document, the reference model, the testbench and B0's patches
+follow, with nine further corrections of the two documents.
 
-No layout of this RTL has been signed off. The first flow run on it
-(runs/mended_rtl_first_run.rst) needed three flow fixes before routing and
-ended global route 1.5 ns short of setup, with notch section 2 split across
-the keep-out's corner; commit a83e7e9 widens the west column to 500 um and
-finds the router's access points again on the final placement. `make
-signoff` on a83e7e9 (runs/make_signoff_a83e7e9.rst) routed A0 with 0 routing
-and 0 antenna violations, and missed three limits: the `hclk` root buffer's
-fanout of 16 (sign-off `electrical`), `slack` in shift mode (mended in the
-shift SDC by commit 39331fc) and clk skew of 0.385 ns at slow against 0.3 ns
-(the project's clock report).
-
-The latest layout is that of commit 4bb464c (runs/make_signoff_4bb464c.rst):
-its timing ECO, run again on a83e7e9's route stage, puts the `hclk` root's
-16 loads behind two buffers, and its clock plan may take out repeaters of
-the clk tree. A0 routed with 0 routing and 0 antenna violations, setup
-+0.052 ns (func, slow) and hold +0.046 ns (fast). Sign-off passed `slack`
-(39 of 39), `corners`, `clocks`, `gatesim`, `equiv`, `crossings` and the
-other checks that ended, and failed `electrical` on one pin: the output
-`u_ovl.u_buffer.u_macro/A_DOUT[9]` loads 64.68 fF against 64 fF at slow, a
-miss that the ECO's two-corner session did not list. The project's own
-checks passed 7 of 8; the clock report failed clk skew, 0.331 ns at slow
-(0.185 ns at typical, 0.157 ns at fast). So A0 is not signed off on this
-layout. B0 was derived on it: 25 spares used (limit 30) and the layer XOR
-clean below Metal1 (`make b0-checks` 4 of 4), but its sign-off failed
-(`antenna` on three patch nets, `slack` -0.153 ns at slow on
-`u_regs.coef_req_reg` to `u_regs.rsp_rdata[0]_reg`, the same memory-output
-`electrical` miss, and `drc`, `lvs` and a fault case without B0's GDS, which
-a second, unexplained run of B0's stage under `make b0-handoff` was
-rewriting). Release
-1.2 (commit 7aa59e8), of the RTL before these mends, is the last
-signed-off layout, and every layout figure in the table below comes from it.
+A0 of this RTL is signed off: `make signoff` on commit 7d003c4
+(runs/make_signoff_7d003c4.rst), whose timing ECO ran on a83e7e9's route
+stage with the inputs of commit 3cdca45, gave SIGNOFF PASS for A0 (30 checks;
+setup +0.028 ns at slow, hold +0.048 ns at fast, 0 router and 0 antenna
+violations, every memory output under its 64 fF limit, DRC 3 of 3, LVS 13 of
+13, faults 4 of 4, record 17 of 17). The project's own checks passed 7 of 8:
+the clock report read clk skew 0.324 ns at slow against the specification's
+0.3 ns (0.184 ns at typical, 0.161 ns at fast), the fourth figure over it
+(below). B0's stage on that run used 30 spares and met setup (+0.024 ns) but
+left the STATUS read OR's output over the antenna ratio; its stage was made
+again on commit a860d40, which keeps the OR beside the flag register, and
+B0's sign-off of that stage has no verdict in this commit's records. Release
+1.2 (commit 7aa59e8), of the RTL before the mends, is the last layout whose
+two revisions were both signed off, and every layout figure in the table
+below comes from it.
 
 Release 1.2 (runs/make_signoff_7aa59e8.rst): one `make signoff` without a
 break from an empty build folder and an empty `HOME` (6 h 23 min) gave
@@ -129,26 +109,18 @@ on A0 and B0 (150 starts at the nominal rate, runs/update_start_probe.rst)
 measured the fourth edge, and the document now says so.
 
 Open:
-- A0 and B0 of the mended RTL are not signed off (runs/make_signoff_4bb464c.rst),
-  so the layer XOR, the spare count and every layout figure of the table
-  belong to release 1.2's RTL. On the layout of 4bb464c sign-off's
-  `electrical` fails on one memory output (64.68 fF against 64 fF at slow,
-  `u_ovl.u_buffer` A_DOUT[9]); a buffer after it, as the ECO gives other
-  memory outputs over the limit, is the expected mend, and judging the
-  ECO's electrical misses one corner to a session would find such pins.
-- B0 on the layout of 4bb464c: three patch nets over the antenna ratio at
-  sign-off after the stage's own check passed them, setup -0.153 ns on one
-  patch path, and a second run of B0's stage that `make b0-handoff` began
-  after `make b0` had made it (why make judged it out of date was not
-  found). Commit 841cf54 mends a race of the synthesis stamp that stopped
-  B0's branch of `make signoff` at its start in that run.
+- B0 of the mended RTL is not yet signed off (runs/make_signoff_7d003c4.rst).
+- The timing ECO buffers a memory output twice in series where the timer's
+  report and the 90% margin list it in the same round (six pins in the run of
+  7d003c4); function and timing are met with them.
 - clk skew on the mended RTL's layout stays over the specification's 0.3 ns
-  at slow after three attempts on a83e7e9's route stage: release 1.2's clock
+  at slow: 0.324 ns on the run of 7d003c4 (best figure, with 4bb464c's clock
+  plan), after three attempts on a83e7e9's route stage: release 1.2's clock
   plan gave 0.385 ns; a plan that also took out repeaters of up to 600 um
   gave 0.410 ns after the ECO's first round (its long branches slowed a
   shared buffer's net); the plan of 4bb464c, which keeps each net above a
   removed repeater within 600 um, gave 0.331 ns (best figure; 0.185 ns at
-  typical and 0.157 ns at fast are within budget). What limits it: the
+  typical and 0.157 ns at fast are within budget). What limits it (on 4bb464c): the
   latest sinks are the clock pins of `u_ovl.u_buffer` and `u_bin.u_held`
   (2.850 and 2.816 ns) behind far-sink buffers at the end of the south
   memory branch, whose delay buffers stay while `u_bin.u_coef`'s pin on the
@@ -160,7 +132,9 @@ Open:
   slow-corner delays only. The flow now runs 12 threads (release 1.2 ran
   8), so its stages do not repeat release 1.2's databases.
 - The specification asks the memory clock pins to arrive at or ahead of the
-  register mean. At slow 13 of the 14 arrive after it, the latest those of
+  register mean. On the run of 7d003c4 they lie -0.074 to +0.190 ns from it at
+  slow (-0.071 to +0.113 ns at typical, -0.053 to +0.082 ns at fast); on
+  release 1.2, 13 of the 14 arrived after it at slow, the latest those of
   `u_ovl.u_buffer` at +0.125 ns, behind far-sink buffers that keep their slew
   under 0.15 ns. A trial that tapped those buffers higher up the trunk
   (runs/memory_clock_taps.rst) put every memory pin 0.033 to 0.247 ns ahead

@@ -121,4 +121,50 @@ this stage were stopped, so no sign-off verdict exists for it.
 B0 on a860d40's stage
 ---------------------
 
-.. B0_RESULTS
+B0's branch on a860d40 (the Makefile's commands in a script, after the branch of 7d003c4 was stopped): ``make
+b0`` made B0's stage again, since only ``flow/eco_b0.tcl`` had changed, then ``make b0-checks``, ``make
+b0-handoff`` and ``signoff run signoff/icc_b0.toml`` ran side by side (``build/icc/logs/signoff_b0.log``)::
+
+    eco: select net _064286_ (driver slack 0.640 ns) read through a spare and2
+    eco: spares chosen in 40 restarts, patch wire 13298 um to 8461 um, worst slack estimate -0.69 ns to -0.21 ns
+    eco: update_exceeds on spare_7_4_flop, update_suppress on spare_7_3_flop, update_skipped on spare_7_6_flop
+    eco: patch proved against A0 and the RTL's next state (write and memory enables, STATUS read data, three flops)
+    eco: 3 antenna nets after the first route: b0_skipped_q_n, b0__0_, b0__1_
+    eco: 5 antenna jumpers written into the guides
+    eco: antenna load spare_6_9_nand2_0 on b0_skipped_q_n beside spare_6_9_nor2_0/A, ratio 259.01 estimated to 86.34
+    eco: antenna load spare_7_6_aoi21_0 on b0__1_ beside spare_7_6_oai21_0/B1, ratio 219.96 estimated to 61.10
+    eco: 2 antenna loads, 28 spare cells used in all, wires of 4 nets routed again
+    eco: all 224488 cells as in A0
+    eco: slow setup worst 0.022 ns total 0.000 ns
+    eco: fast hold worst 0.048 ns total 0.000 ns
+    eco: 0 routing violations
+    eco: 0 antenna violations
+
+The STATUS read OR now stands at ``spare_5_12_or2_0``, and no patch net into the flag register is over 450 um.
+The choice's estimate of -0.21 ns is its own pessimism on the read data path, which it charges 2 ps for each
+um of A0's 517 um from the read data buffer; the extracted stage reads +0.022 ns, and sign-off below.
+
+``make b0-checks``: 4 of 4 (``spares: 28 used of 2630 (3 flops), limit 30``, the XOR equal on Activ, GatPoly,
+Cont, pSD and NWell, and both fault cases caught); ``make b0-handoff``: hand-off read-back 0 failed.
+
+``signoff run signoff/icc_b0.toml``:
+
+SIGNOFF PASS, 31 checks passed, with lock, rebuilt and levels not applicable (the branch's script exited 0)::
+
+    PASS  frozen       7 of 7 items passed     ports, pins, pin order, outline, placement, base layers and
+                                               clock tree: 0 changes against A0
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed    setup +0.022 ns (func, slow), hold +0.048 ns (fast)
+    PASS  equiv        6 of 6    PASS  rtl  7 of 7    PASS  gatesim  24 of 24    PASS  bench  16 of 16
+    PASS  lvs          13 of 13  PASS  drc  3 of 3    PASS  routing  6 of 6
+    PASS  ir           2 of 2    0.081% on VDD, 0.082% on VSS at 110.24 mW
+    PASS  goals        5 of 5    PASS  faults  7 of 7    PASS  record  17 of 17
+    SIGNOFF PASS icc_b0: 31 passed; not applicable: lock, rebuilt, levels
+
+Beside it, the record run renewed B0's figures in runs/signoff.csv (setup +0.022 ns, hold +0.048 ns, 5,040,300
+um of wire, 110.24 mW).
+
+``make signoff`` itself exited with status 2: A0's own checks failed on clk skew, and its B0 branch was the one
+stopped on 7d003c4.
+

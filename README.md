@@ -31,21 +31,22 @@ other's registers and responses only on a clock edge. The specification, the
 interface document, the reference model, the testbench and B0's patches
 follow, with nine further corrections of the two documents.
 
-A0 of this RTL is signed off: `make signoff` on commit 7d003c4
-(runs/make_signoff_7d003c4.rst), whose timing ECO ran on a83e7e9's route
-stage with the inputs of commit 3cdca45, gave SIGNOFF PASS for A0 (30 checks;
-setup +0.028 ns at slow, hold +0.048 ns at fast, 0 router and 0 antenna
-violations, every memory output under its 64 fF limit, DRC 3 of 3, LVS 13 of
-13, faults 4 of 4, record 17 of 17). The project's own checks passed 7 of 8:
-the clock report read clk skew 0.324 ns at slow against the specification's
-0.3 ns (0.184 ns at typical, 0.161 ns at fast), the fourth figure over it
-(below). B0's stage on that run used 30 spares and met setup (+0.024 ns) but
-left the STATUS read OR's output over the antenna ratio; its stage was made
-again on commit a860d40, which keeps the OR beside the flag register, and
-B0's sign-off of that stage has no verdict in this commit's records. Release
-1.2 (commit 7aa59e8), of the RTL before the mends, is the last layout whose
-two revisions were both signed off, and every layout figure in the table
-below comes from it.
+A0 and B0 of this RTL are signed off, on one layout. `make signoff` on
+commit 7d003c4 (runs/make_signoff_7d003c4.rst), whose timing ECO ran on
+a83e7e9's route stage with the inputs of commit 3cdca45, gave SIGNOFF PASS
+for A0 (30 checks; setup +0.028 ns at slow, hold +0.048 ns at fast, 0 router
+and 0 antenna violations, every memory output under its 64 fF limit, DRC 3
+of 3, LVS 13 of 13, faults 4 of 4, record 17 of 17). B0's branch of the same
+Makefile, started again on commit a860d40 on that A0 (its stage on 7d003c4
+had left one net over the antenna ratio), gave SIGNOFF PASS for B0
+(31 checks; setup +0.022 ns at slow, hold +0.048 ns at fast, frozen 7 of
+7, faults 7 of 7), with 28 of its 30 spares used and the layer XOR clean
+(`make b0-checks` 4 of 4, hand-off read-back 0 failed). The project's own
+checks of A0 passed 7 of 8: the clock report read clk skew 0.324 ns at slow
+against the specification's 0.3 ns (0.184 ns at typical, 0.161 ns at fast),
+the best of four figures over it (below), so `make signoff` exited with
+status 2 (its first B0 branch, stopped, counted too). Every figure in the
+table below comes from that run.
 
 Release 1.2 (runs/make_signoff_7aa59e8.rst): one `make signoff` without a
 break from an empty build folder and an empty `HOME` (6 h 23 min) gave
@@ -61,8 +62,7 @@ ECO on the route stage of release 1.1.
 Release 1.1 (commit b1cd5ac, runs/make_signoff_b1cd5ac.rst) gave SIGNOFF PASS
 for both revisions, but its ECO left clk skew at 0.546 ns at slow, which the
 project's clock report failed. Release 1.0 (commit 940976f,
-runs/release_1_0.rst) signed off A0 only. Every figure below comes from the
-release 1.2 run unless it names another.
+runs/release_1_0.rst) signed off A0 only.
 
 Between release 1.2 and the mends, commits added B0 bench writes of ELIMIT
 that the register file takes one and two cycles before `update_start` (the
@@ -76,40 +76,40 @@ and caught the five RTL fault cases of its faults check. It also ran, 16 of
 
 | target | limit | A0 | B0 | run |
 | --- | --- | --- | --- | --- |
-| outline | 1.6 to 1 at 53% starting utilization, die_area_um2 at most 3,600,000 | 2,395.20 x 1,496.88 um (3,585,327 um2), fixed at RTL freeze; 52.05% at the floorplan | as A0 (frozen 7 of 7) | own floorplan check, signoff frozen |
-| size | 80,000 logic cells | 79,659 (73,936 gates, 5,723 flops) | 79,634 in the resynthesized B0 RTL, size 2 of 2 | signoff size |
-| keep-out | southwest, one tenth of the area, no cells or metal | 599.04 x 601.02 um, 10.0% of the die; empty | as A0 | own floorplan and layout checks |
-| setup, func and shift, every corner | 7.142 ns (140 MHz), 40 ns in shift | met; worst +0.111 ns, func at slow 1.08 V 125 C | met; worst +0.111 ns at slow | signoff slack (39 of 39 items each) |
-| hold, func and shift, every corner | 0 | met; worst +0.042 ns at fast | met; worst +0.042 ns at fast | signoff slack |
-| electrical rules | Liberty and SDC slew, capacitance, fanout | 19 of 19 items | 19 of 19 items | signoff electrical |
-| antennas | clean | 0 nets | 0 nets: Metal5 jumpers took both nets over the ratio after the first route (`b0_above_2`, `b0_skipped_q_n`), so no antenna load was needed (release 1.1 needed two, runs/b0_antenna_loads.rst) | signoff antenna, B0 stage |
-| clock trees | skew 0.3 ns and insertion 3.0 ns for clk (specification) | clk insertion 2.433 to 2.676 ns and skew 0.243 ns at slow, 0.172 ns at typical, 0.164 ns at fast (0.546, 0.331 and 0.212 ns in release 1.1); memory clock pins -0.118 to +0.125 ns from the mean; clock-pin slew at most 0.096 ns; hclk skew 0.016 ns | A0's tree (frozen clock_tree) | `make clocks`, signoff clocks |
-| routing | Metal1 to Metal5, no overflow | 0 global-route overflow, 0 router violations; routing 6 of 6 | 0 router violations; routing 6 of 6 | route, ECO and B0 stages, signoff routing |
-| DRC, LVS | clean | DRC 3 of 3; LVS 13 of 13 | LVS 13 of 13; DRC 3 of 3 | signoff drc, lvs |
-| static IR drop | 3% per rail, fed at the TopMetal2 crossings | ir 2 of 2: 0.126% on VDD, 0.069% on VSS, at 107.4 mW with the bench workload's activity | ir 2 of 2 (0.126%, 0.069%), power 4 of 4 at 107.4 mW | signoff ir, power |
+| outline | 1.6 to 1 at 53% starting utilization, die_area_um2 at most 3,600,000 | 2,395.20 x 1,496.88 um (3,585,327 um2), fixed at RTL freeze; 52.16% at the floorplan | as A0 (frozen 7 of 7) | own floorplan check, signoff frozen |
+| size | 80,000 logic cells | 79,337 (73,530 gates, 5,807 flops) | 79,312 in the resynthesized B0 RTL, size 2 of 2 | signoff size |
+| keep-out | southwest, one tenth of the area, no cells or metal | 599.04 x 601.02 um, 10.04% of the die; empty | as A0 | own floorplan and layout checks |
+| setup, func and shift, every corner | 7.142 ns (140 MHz), 40 ns in shift | met; worst +0.028 ns, func at slow 1.08 V 125 C | met; worst +0.022 ns at slow | signoff slack (39 of 39 items each) |
+| hold, func and shift, every corner | 0 | met; worst +0.048 ns at fast | met; worst +0.048 ns at fast | signoff slack |
+| electrical rules | Liberty and SDC slew, capacitance, fanout | 19 of 19 items; memory outputs held to 57.6 fF in the ECO | 19 of 19 items | signoff electrical |
+| antennas | clean | 0 nets | 0 nets: Metal5 jumpers on three patch nets after the first route, then antenna loads (`spare_6_9_nand2_0` on `b0_skipped_q_n`, `spare_7_6_aoi21_0` on `b0__1_`) | signoff antenna, B0 stage |
+| clock trees | skew 0.3 ns and insertion 3.0 ns for clk (specification) | clk insertion 2.525 to 2.849 ns and skew 0.324 ns at slow (over), 0.184 ns at typical, 0.161 ns at fast; memory clock pins -0.074 to +0.190 ns from the mean at slow; clock-pin slew at most 0.118 ns; hclk skew 0.011 ns | A0's tree (frozen clock_tree) | `make clocks`, signoff clocks |
+| routing | Metal1 to Metal5, no overflow | 0 global-route overflow (29.96% of the resources, a83e7e9's route stage), 0 router violations after the ECO; routing 6 of 6 | 0 router violations; routing 6 of 6 | route, ECO and B0 stages, signoff routing |
+| DRC, LVS | clean | DRC 3 of 3; LVS 13 of 13 | DRC 3 of 3; LVS 13 of 13 | signoff drc, lvs |
+| static IR drop | 3% per rail, fed at the TopMetal2 crossings | ir 2 of 2: 0.081% on VDD, 0.082% on VSS, at 110.23 mW with the bench workload's activity | ir 2 of 2 (0.081%, 0.082%), power 4 of 4 at 110.24 mW | signoff ir, power |
 | RTL to layout | proved | rtl 7 of 7, equiv 6 of 6, gate-level bench 24 of 24 | equiv 6 of 6, rtl 7 of 7, gate-level bench 24 of 24 | signoff rtl, equiv, gatesim |
 | throughput | one frame per 1,024 cycles | 970 cycles (`frame_cycles`) | 970 cycles | signoff bench |
-| sample-in to residual-out | 2,112 cycles | 1,285 cycles (`latency_cycles`) | 1,285 cycles | signoff bench |
-| bench, coverage, mutants, faults | signoff | bench 16 of 16, coverage 3 of 3, mutants 2 of 2, faults 4 of 4 | B0 bench 16 of 16, coverage 3 of 3, mutants 2 of 2, faults 7 of 7 (five slips of the B0 RTL, a moved cell, 31 more spares) | signoff |
-| scan | eight chains, balanced by domain | 7 x 843 flops on clk, 84 on hclk; shift simulation of the final netlist passes (70,630 ns), reset simulation passes | the three used spare flops stay on their chains | own checks |
-| spares and B0 | 2% of cell area, a cluster per 100 um tile; B0 on spares only, at most 30 gates, XOR clean | 262 of 262 tiles, 41,357 um2, 3.20% of the final cell area | 25 used of 2,620 (22 gates, 3 flops); no cell added or moved; XOR clean on Activ, GatPoly, Cont, pSD and NWell, and fails on a copy with one cell moved | own checks, `make b0-checks`, signoff frozen |
+| sample-in to residual-out | 2,112 cycles | 1,285 cycles (`latency_cycles`) | 1285 cycles | signoff bench |
+| bench, coverage, mutants, faults | signoff | bench 16 of 16, coverage 3 of 3 (99.80% of lines, 98.90% of branches), mutants 2 of 2, faults 4 of 4 | B0 bench 16 of 16, coverage 3 of 3, mutants 2 of 2, faults 7 of 7 (five slips of the B0 RTL, a moved cell, 31 more spares) | signoff |
+| scan | eight chains, balanced by domain | 7 chains of 854 to 855 flops on clk, 86 on hclk; shift simulation of the final netlist passes (71,590 ns), reset simulation passes | the three used spare flops stay on their chains | own checks |
+| spares and B0 | 2% of cell area, a cluster per 100 um tile; B0 on spares only, at most 30 gates, XOR clean | 263 of 263 tiles, 41,515 um2, 3.26% of the cell area | 28 used of 2,630 (25 gates, 3 flops: the patch's 22 gates, the select tap's and2 and two antenna loads); no cell added or moved; XOR clean on Activ, GatPoly, Cont, pSD and NWell, and fails on a copy with one cell moved | own checks, `make b0-checks`, signoff frozen |
 
 Closed: the specification and reference model with the review findings S1
 to S4, the RTL, the bench with its S1, S2 and S4 runs, the constraints of both
 modes, and the flow from synthesis to GDS with the timing ECO in the chain.
-For A0, on the release 1.2 run: every check of the sign-off command and all 8
-of its own checks, the clk skew budget included (the fourth attempt, after the
-three of runs/clock_skew_causes.rst). For B0, on the same run: its RTL and
-bench, the metal-only stage with a registered comparison (no cell added or
-moved, frozen 7 of 7), its antenna repair in metal, every check of the
-sign-off command with its seven fault cases, its hand-off views, the spare
-count and the layer XOR. The interface document's count of cycles from a
+For A0 and B0 of the mended RTL, on the run of 7d003c4 with B0's stage of
+a860d40: every check of the sign-off command for both revisions, B0 with its
+seven fault cases and a registered metal-only change (no cell added or moved,
+frozen 7 of 7), its antenna repair in metal, its spare count (28 of 30) and
+layer XOR, the hand-off views of both, and 7 of A0's 8 own checks. Release
+1.2, of the RTL before the mends, also met the clk skew budget (0.243 ns at
+slow, the fourth attempt after the three of runs/clock_skew_causes.rst).
+The interface document's count of cycles from a
 sample to the start of an update was one short; a probe of five bench runs
 on A0 and B0 (150 starts at the nominal rate, runs/update_start_probe.rst)
 measured the fourth edge, and the document now says so.
 
 Open:
-- B0 of the mended RTL is not yet signed off (runs/make_signoff_7d003c4.rst).
 - The timing ECO buffers a memory output twice in series where the timer's
   report and the 90% margin list it in the same round (six pins in the run of
   7d003c4); function and timing are met with them.

@@ -220,8 +220,8 @@ B0 repairs antennas without a new cell. After its first route, the stage
 writes Metal5 jumpers into the global-route guides of each net over the ratio
 and routes those nets again (``flow/eco_b0_hops.tcl``). On the release layout
 that took three of five nets off the list. A pin still over the ratio then
-gets an antenna load (``flow/eco_b0_loads.tcl``): a free spare gate of its
-cluster, within 20 um, with every input on the pin's net and its output open,
+gets an antenna load (``flow/eco_b0_loads.tcl``): a free spare gate within
+40 um (20 um up to commit 7d003c4), with every input on the pin's net and its output open,
 which adds gate area to the pin's part of the net and changes no function. On
 the release layout the loads ``spare_8_4_nor2_0`` on ``spare_8_8_flop_scan``
 and ``spare_6_8_and2_0`` on ``b0_skipped_q_n`` took the last two nets from
@@ -232,6 +232,16 @@ clock tree (runs/, clk skew within budget), two nets were over the ratio after
 the first route, and three jumpers took both under it, so no load was needed:
 B0 uses 25 spares there (22 gates and 3 flops), and five of the limit remain
 for a later revision.
+
+On the layout of the mended RTL (runs/, make signoff on commit 7d003c4, with
+B0's stage of commit a860d40) B0 uses 28 spares: the patch's 22 gates and 3
+flops, an ``and2_1`` through which the STATUS read select reads A0's net
+``_064286_`` (0.640 ns of slack on A0's extraction), and two antenna loads,
+``spare_6_9_nand2_0`` on ``b0_skipped_q_n`` and ``spare_7_6_aoi21_0`` on
+``b0__1_``. Two of the limit remain. On that layout clk skew is 0.324 ns at
+slow, 0.184 ns at typical and 0.161 ns at fast, over the specification's
+0.3 ns at slow, and the memory clock pins lie -0.074 to +0.190 ns from the
+register mean at slow.
 
 Hand-off views
 --------------

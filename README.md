@@ -31,48 +31,28 @@ other's registers and responses only on a clock edge. The specification, the
 interface document, the reference model, the testbench and B0's patches
 follow, with nine further corrections of the two documents.
 
-A0 and B0 of this RTL are signed off, on one layout. `make signoff` on
-commit 7d003c4 (runs/make_signoff_7d003c4.rst), whose timing ECO ran on
-a83e7e9's route stage with the inputs of commit 3cdca45, gave SIGNOFF PASS
-for A0 (30 checks; setup +0.028 ns at slow, hold +0.048 ns at fast, 0 router
-and 0 antenna violations, every memory output under its 64 fF limit, DRC 3
-of 3, LVS 13 of 13, faults 4 of 4, record 17 of 17). B0's branch of the same
-Makefile, started again on commit a860d40 on that A0 (its stage on 7d003c4
-had left one net over the antenna ratio), gave SIGNOFF PASS for B0
-(31 checks; setup +0.022 ns at slow, hold +0.048 ns at fast, frozen 7 of
-7, faults 7 of 7), with 28 of its 30 spares used and the layer XOR clean
-(`make b0-checks` 4 of 4, hand-off read-back 0 failed). The project's own
-checks of A0 passed 7 of 8: the clock report read clk skew 0.324 ns at slow
-against the specification's 0.3 ns (0.184 ns at typical, 0.161 ns at fast),
-the best of four figures over it (below), so `make signoff` exited with
-status 2 (its first B0 branch, stopped, counted too). Every figure in the
-table below comes from that run.
+A0 and B0 of this RTL are not signed off. The sign-off command passes both
+revisions, but one of the project's own checks fails: the clock report reads
+clk skew 0.324 ns at slow against the specification's 0.3 ns (0.184 ns at
+typical and 0.161 ns at fast are within it), so `make signoff` exits with
+status 2. The miss stands in `signoff/pending` under `clocks`, with its
+cause. Four clock plans on this RTL's route stage have missed the budget, and
+the flow holds the one with the best figure. The latest sinks are memory
+clock pins behind the far-sink buffers at the end of the south memory branch,
+up to 0.190 ns after the register mean. The delay buffers above them stay,
+because `u_bin.u_coef`'s pin on the same branch would otherwise fall under
+the plan's window.
 
-Release 1.2 (runs/make_signoff_7aa59e8.rst): one `make signoff` without a
-break from an empty build folder and an empty `HOME` (6 h 23 min) gave
-SIGNOFF PASS for A0 (30 checks) and SIGNOFF PASS for B0 (31 checks: frozen 7
-of 7, goals 5 of 5, faults 7 of 7), with A0's own checks 8 of 8, B0's 4 of 4
-and make's exit status 0. Its timing ECO plans clk's last clock edits on the
-routed layout's extracted arrivals (runs/clock_plan.rst), which brought clk
-skew to 0.243 ns at slow, 0.172 ns at typical and 0.164 ns at fast, against
-the specification's 0.3 ns. A0's final DEF, netlist and SDC are equal byte
-for byte to those of the earlier run of commit e72c257, which had rerun the
-ECO on the route stage of release 1.1.
-
-Release 1.1 (commit b1cd5ac, runs/make_signoff_b1cd5ac.rst) gave SIGNOFF PASS
-for both revisions, but its ECO left clk skew at 0.546 ns at slow, which the
-project's clock report failed. Release 1.0 (commit 940976f,
-runs/release_1_0.rst) signed off A0 only.
-
-Between release 1.2 and the mends, commits added B0 bench writes of ELIMIT
-that the register file takes one and two cycles before `update_start` (the
-verification document, section Revision B0), a correction of one cycle in
-the interface document, a memory clock attempt that the flow does not keep,
-and records, with release 1.2's flow files. The B0 bench passed the
-sign-off command's design, bench, coverage and mutants checks on B0's copy,
-and caught the five RTL fault cases of its faults check. It also ran, 16 of
-16, in B0's sign-off within the `make signoff` of the memory clock attempt
-(runs/memory_clock_leaf_nets.rst), but not in one on release 1.2's layout.
+The last finished layout is that of commit 7d003c4
+(runs/make_signoff_7d003c4.rst). Its `make signoff` made the timing ECO on
+a83e7e9's route stage, whose inputs are those of this commit, and gave
+SIGNOFF PASS for A0 (30 checks) with 7 of its 8 own checks. B0's branch of
+that run stopped on one net over the antenna ratio, and the Makefile's B0
+commands, started again on commit a860d40 on the same A0, gave SIGNOFF PASS
+for B0 (31 checks), 28 of its 30 spares used, the layer XOR clean and its own
+checks 4 of 4. No input of either revision's stages has changed since commit
+a860d40, so `make signoff` on main builds this layout. The table below gives
+the figures of these two runs.
 
 | target | limit | A0 | B0 | run |
 | --- | --- | --- | --- | --- |
@@ -101,57 +81,34 @@ For A0 and B0 of the mended RTL, on the run of 7d003c4 with B0's stage of
 a860d40: every check of the sign-off command for both revisions, B0 with its
 seven fault cases and a registered metal-only change (no cell added or moved,
 frozen 7 of 7), its antenna repair in metal, its spare count (28 of 30) and
-layer XOR, the hand-off views of both, and 7 of A0's 8 own checks. Release
-1.2, of the RTL before the mends, also met the clk skew budget (0.243 ns at
-slow, the fourth attempt after the three of runs/clock_skew_causes.rst).
+layer XOR, the hand-off views of both, and 7 of A0's 8 own checks.
 The interface document's count of cycles from a
 sample to the start of an update was one short; a probe of five bench runs
 on A0 and B0 (150 starts at the nominal rate, runs/update_start_probe.rst)
-measured the fourth edge, and the document now says so.
+measured the fourth edge, and the document now says so. Release 1.2, of the
+RTL before the mends, was signed off with every check passed
+(runs/make_signoff_7aa59e8.rst).
 
 Open:
 - The timing ECO buffers a memory output twice in series where the timer's
   report and the 90% margin list it in the same round (six pins in the run of
   7d003c4); function and timing are met with them.
-- clk skew on the mended RTL's layout stays over the specification's 0.3 ns
-  at slow: 0.324 ns on the run of 7d003c4 (best figure, with 4bb464c's clock
-  plan), after three attempts on a83e7e9's route stage: release 1.2's clock
-  plan gave 0.385 ns; a plan that also took out repeaters of up to 600 um
-  gave 0.410 ns after the ECO's first round (its long branches slowed a
-  shared buffer's net); the plan of 4bb464c, which keeps each net above a
-  removed repeater within 600 um, gave 0.331 ns (best figure; 0.185 ns at
-  typical and 0.157 ns at fast are within budget). What limits it (on 4bb464c): the
-  latest sinks are the clock pins of `u_ovl.u_buffer` and `u_bin.u_held`
-  (2.850 and 2.816 ns) behind far-sink buffers at the end of the south
-  memory branch, whose delay buffers stay while `u_bin.u_coef`'s pin on the
-  same branch must stay in the plan's window; the earliest are registers of
-  the south tree's west half (2.518 ns), which came out about 0.05 ns earlier
-  than the plan's placement estimate once its two repeaters were out.
+- clk skew at slow: 0.324 ns against the specification's 0.3 ns
+  (`signoff/pending`, `clocks`). The latest sinks are memory clock pins
+  behind `sg13g2_buf_4` far-sink buffers at the end of the south memory
+  branch (2.849 ns), and the earliest are registers of the south tree's west
+  half (2.525 ns). The change of
+  runs/memory_clock_leaf_nets.patch, which moves memory clock pins onto
+  register leaf nets and takes the memories' own tree out, runs at commit
+  9648887 and has not been run on this RTL's route stage.
 - The reset-window record (runs/reset_window_probe.rst) shows the two
   windows before the mend and none after it, on a83e7e9's layout too, with
   slow-corner delays only. The flow now runs 12 threads (release 1.2 ran
   8), so its stages do not repeat release 1.2's databases.
-- The specification asks the memory clock pins to arrive at or ahead of the
-  register mean. On the run of 7d003c4 they lie -0.074 to +0.190 ns from it at
-  slow (-0.071 to +0.113 ns at typical, -0.053 to +0.082 ns at fast); on
-  release 1.2, 13 of the 14 arrived after it at slow, the latest those of
-  `u_ovl.u_buffer` at +0.125 ns, behind far-sink buffers that keep their slew
-  under 0.15 ns. A trial that tapped those buffers higher up the trunk
-  (runs/memory_clock_taps.rst) put every memory pin 0.033 to 0.247 ns ahead
-  of the mean, but raised clk skew to 0.382 ns and missed hold by 0.013 ns at
-  the data inputs of `u_bin.u_coef`, so the flow keeps its plan. A second
-  attempt (runs/memory_clock_leaf_nets.rst, change in
-  runs/memory_clock_leaf_nets.patch) moved 13 memory clock pins onto nearby
-  nets of the free-running register tree, took the memories' own tree out,
-  and repaired hold in the timing ECO's later rounds. Run as `make signoff`
-  on release 1.2's route stage, it put all 14 pins 0.015 to 0.109 ns ahead
-  of the mean at slow and 0.021 to 0.082 ns ahead at typical; at fast
-  `u_ovl.u_buffer`'s two pins were 0.005 ns after it. clk skew was 0.273 ns
-  at slow and setup +0.020 ns. Sign-off failed one check, electrical:
-  `u_bin.u_coef` A_DOUT[39] loads 64.71 fF against 64 at slow, a miss that
-  the ECO's two-corner session did not list. So the flow keeps release 1.2's
-  plan. A third attempt would judge the ECO's electrical misses one corner
-  to a session.
+- The memory clock pins lie -0.074 to +0.190 ns from the register mean at
+  slow (-0.071 to +0.113 ns at typical, -0.053 to +0.082 ns at fast), where
+  the specification asks for every one at or ahead of it. They are late for
+  the cause of the skew miss above.
 - The timing ECO moves a net's gates behind a buffer where antenna diodes take
   its load count over the cells' fanout limit of 8, as the ECO's timer counts
   them; sign-off's electrical check counts no diode (it read 6 loads on the

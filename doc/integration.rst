@@ -8,12 +8,12 @@ TopMetal2 is left to the chip. The southwest corner is a keep-out for the
 ADC's sampling PLL. The port list and the behaviour at the ports are in the
 interface document, and the architecture in the specification.
 
-The outline is the one fixed at RTL freeze. The pin positions, strap and
-feed-point counts, keep-out corner and chain lengths below were measured on
-the release run's layout (runs/, Release 1.0), whose stages up to the route are
-those of every later run of the same flow, and so are the other figures unless
-a figure names another run. Each figure names the run record or the make
-target that measured it. Figures marked (SRAM) rest on the kit's SRAM views,
+The outline is the one fixed at RTL freeze. Every figure below is of the
+delivered layout, which ``make signoff`` on main builds (runs/, make signoff
+on commit 7d003c4), unless it names another run. The pins, straps, feed
+points, keep-out, chains and spares were read from the databases and reports
+of the floorplan, power grid, chain and spare stages, which the timing ECO
+leaves as they are. Figures marked (SRAM) rest on the kit's SRAM views,
 whose Liberty gives the memories' timing, pin loads and power. The fast SRAM
 views are characterized at -55 C and the cell views at -40 C.
 
@@ -37,8 +37,8 @@ Pins
 Pins are 0.72 by 0.20 um shapes that end on the outline. Positions are pin
 centres along the edge, from the south on the west and east edges and from the
 west on the north edge, with the most significant bit first. Metal3 pins are
-spaced 1.26 um and Metal2 pins 1.44 um. They were read from the PINS section of
-the release run's final DEF, and ``make handoff-check`` compares the abstract's
+spaced 1.26 um and Metal2 pins 1.44 um. They were read from the placed database,
+and ``make handoff-check`` compares the abstract's
 pins with the routed database (``handoff_check/pins.rpt``).
 
 ==================  =====  ======  ===  ================  ====================
@@ -51,18 +51,18 @@ smp_data[13:0]      west   Metal3  in   659.40 to 675.78  2.9 ns on clk
 test_mode, scan_en  west   Metal3  in   723.66, 724.92    2.9 ns on clk
 scan_in[7:0]        west   Metal3  in   726.18 to 735.00  2.9 ns
 scan_out[7:0]       west   Metal3  out  736.26 to 745.08  3.6 ns, 10 fF
-hclk                north  Metal2  in   344.64            clock, 10.0 ns
-hresetn             north  Metal2  in   346.08            4.5 ns on hclk
-hsel                north  Metal2  in   347.52            4.5 ns on hclk
-haddr[11:0]         north  Metal2  in   348.96 to 364.80  4.5 ns on hclk
-htrans[1:0]         north  Metal2  in   366.24 to 367.68  4.5 ns on hclk
-hwrite              north  Metal2  in   369.12            4.5 ns on hclk
-hsize[2:0]          north  Metal2  in   370.56 to 373.44  4.5 ns on hclk
-hwdata[31:0]        north  Metal2  in   374.88 to 419.52  4.5 ns on hclk
-hready              north  Metal2  in   420.96            4.5 ns on hclk
-hreadyout           north  Metal2  out  422.40            5.0 ns, 20 fF
-hrdata[31:0]        north  Metal2  out  423.84 to 468.48  5.0 ns, 20 fF
-hresp               north  Metal2  out  469.92            5.0 ns, 20 fF
+hclk                north  Metal2  in   383.52            clock, 10.0 ns
+hresetn             north  Metal2  in   384.96            4.5 ns on hclk
+hsel                north  Metal2  in   386.40            4.5 ns on hclk
+haddr[11:0]         north  Metal2  in   387.84 to 403.68  4.5 ns on hclk
+htrans[1:0]         north  Metal2  in   405.12 to 406.56  4.5 ns on hclk
+hwrite              north  Metal2  in   408.00            4.5 ns on hclk
+hsize[2:0]          north  Metal2  in   409.44 to 412.32  4.5 ns on hclk
+hwdata[31:0]        north  Metal2  in   413.76 to 458.40  4.5 ns on hclk
+hready              north  Metal2  in   459.84            4.5 ns on hclk
+hreadyout           north  Metal2  out  461.28            5.0 ns, 20 fF
+hrdata[31:0]        north  Metal2  out  462.72 to 507.36  5.0 ns, 20 fF
+hresp               north  Metal2  out  508.80            5.0 ns, 20 fF
 res_valid           east   Metal3  out  407.40            3.6 ns on clk, 40 fF
 res_data[15:0]      east   Metal3  out  408.66 to 427.56  3.6 ns on clk, 40 fF
 ==================  =====  ======  ===  ================  ====================
@@ -152,14 +152,14 @@ bypasses the reset synchronizers, so ``rst_n`` and ``hresetn`` then drive
 every flop's reset directly and the tester must hold them inactive for the
 whole shift. ``scan_en`` opens every clock gate. The eight chains run from
 ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks. The lengths are
-those of the chain stage (``chains.rpt``). The ``clk`` chains end 28.5 to 56.4
-um from their ``scan_out`` pins (runs/, Closure run).
+those of the chain stage (``chains.rpt``). The ``clk`` chains end 29.7 to 48.4
+um from their ``scan_out`` pins (``logs/scan_chains.log``).
 
 =======  =====  =====
 chains   clock  flops
 =======  =====  =====
-0 to 6   clk    843 each
-7        hclk   84
+0 to 6   clk    854 to 855
+7        hclk   86
 =======  =====  =====
 
 The shift simulation of the final netlist passes every chain (``make
@@ -169,12 +169,12 @@ analysed.
 Spare cells and revision B0
 ---------------------------
 
-A spare cluster stands in each of the 262 tiles of 100 um of placeable area.
+A spare cluster stands in each of the 263 tiles of 100 um of placeable area.
 Each holds a scan flop with reset (``sg13g2_sdfrbp_1``) on an ungated ``clk``
 leaf and a ``clk`` chain, one each of ``nand2``, ``nor2``, ``and2``, ``or2``,
 ``xnor2``, ``a21oi``, ``o21ai``, ``mux2`` and ``inv`` (drive 1), and a
-tie-high and a tie-low cell that hold every input. The spares cover 41,357
-um2, 3.63% of the placed cell area (``spares.rpt`` of the spare stage). Their instance names start
+tie-high and a tie-low cell that hold every input. The spares cover 41,515
+um2, 3.58% of the cell area placed before them (``spares.rpt`` of the spare stage). Their instance names start
 with ``spare_`` and give the tile.
 
 Revision B0 is built from these spares. An 8-bit comparator tells whether bits

@@ -109,32 +109,30 @@ Clocks and resets
 ``hclk`` from the fabric at 100 MHz, asynchronous to it. The block's clock
 trees start at the pins, so the chip's tree ends at each pin and must account
 for the block's insertion delay. The timing views carry it as clock tree path
-arcs. ``make clocks`` measured these trees (``6_final_clocks_<corner>.rpt``):
+arcs. ``make clocks`` measured these trees on the delivered layout
+(``6_final_clocks_<corner>.rpt``, runs/, make signoff on commit 148d11e):
 
 =====  ======  =====  =============================  =========
 clock  corner  sinks  insertion min, mean, max (ns)  skew (ns)
 =====  ======  =====  =============================  =========
-clk    slow    5,915  2.433, 2.551, 2.676            0.243
-clk    typ     5,915  1.544, 1.633, 1.716            0.172
-clk    fast    5,915  1.046, 1.124, 1.210            0.164
-hclk   slow    84     0.557, 0.563, 0.572            0.016
-hclk   typ     84     0.353, 0.359, 0.364            0.011
-hclk   fast    84     0.237, 0.243, 0.248            0.011
+clk    slow    5,998  2.525, 2.659, 2.849            0.324
+clk    typ     5,998  1.643, 1.714, 1.827            0.184
+clk    fast    5,998  1.117, 1.189, 1.278            0.161
+hclk   slow    86     0.441, 0.447, 0.452            0.011
+hclk   typ     86     0.278, 0.285, 0.289            0.012
+hclk   fast    86     0.187, 0.194, 0.199            0.012
 =====  ======  =====  =============================  =========
 
-The ``clk`` sinks include 14 memory clock pins, so its figures are (SRAM). The
-figures are those of release 1.2 (runs/, make signoff on commit 7aa59e8), whose
-timing ECO plans the last clock edits on the routed layout's extracted
-arrivals; the specification's budgets (``clk`` skew 0.3 ns, insertion 3.0 ns)
-are met at every corner. The memory clock pins arrive 0.118 ns before to
-0.125 ns after the register mean at slow, and only ``u_bin.u_coef``'s is
-ahead of it. ``u_ovl.u_buffer``'s, late behind the buffers that keep their
-slew at 0.15 ns, are the latest sinks. The specification asks for every
-memory clock pin at or ahead of the mean, and this remains open (runs/,
-Memory clock pins tapped higher up the clk trunk, and Memory clock pins on
-the register tree: the second put every pin ahead at slow but its layout
-failed sign-off's electrical check on one memory output, so the flow does
-not use it).
+The ``clk`` sinks include 14 memory clock pins, so its figures are (SRAM).
+``clk`` misses the specification's skew budget of 0.3 ns at slow and meets it
+at typical and fast, and its insertion is within the budget of 3.0 ns at every
+corner. The latest sinks at slow are the clock pins of ``u_ovl.u_buffer`` and
+``u_bin.u_held`` at the end of the south memory branch, behind far-sink
+buffers that keep their slew under 0.15 ns. The
+memory clock pins arrive 0.074 ns before to 0.190 ns after the register mean
+at slow, 0.071 ns before to 0.113 ns after it at typical and 0.053 ns before
+to 0.082 ns after it at fast, while the specification asks for every one at
+or ahead of the mean.
 
 ``rst_n`` resets the core domain. It may be asserted at any time and is
 released through the block's own synchronizers. ``hresetn`` resets the AHB
@@ -238,10 +236,7 @@ B0's stage of commit a860d40) B0 uses 28 spares: the patch's 22 gates and 3
 flops, an ``and2_1`` through which the STATUS read select reads A0's net
 ``_064286_`` (0.640 ns of slack on A0's extraction), and two antenna loads,
 ``spare_6_9_nand2_0`` on ``b0_skipped_q_n`` and ``spare_7_6_aoi21_0`` on
-``b0__1_``. Two of the limit remain. On that layout clk skew is 0.324 ns at
-slow, 0.184 ns at typical and 0.161 ns at fast, over the specification's
-0.3 ns at slow, and the memory clock pins lie -0.074 to +0.190 ns from the
-register mean at slow.
+``b0__1_``. Two of the limit remain.
 
 Hand-off views
 --------------

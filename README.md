@@ -94,10 +94,12 @@ Open:
   report and the 90% margin list it in the same round (six pins in the run of
   7d003c4); function and timing are met with them.
 - clk skew at slow: 0.324 ns against the specification's 0.3 ns
-  (`signoff/pending`, `clocks`). The latest sinks are memory clock pins
-  behind `sg13g2_buf_4` far-sink buffers at the end of the south memory
-  branch (2.849 ns), and the earliest are registers of the south tree's west
-  half (2.525 ns). The change of
+  (`signoff/pending`, `clocks`). The latest sinks are the clock pins of
+  `u_ovl.u_buffer` (2.849 ns) and `u_bin.u_held` (2.816 ns), behind
+  `sg13g2_buf_4` far-sink buffers at the end of the south memory branch, and
+  the earliest are registers of `u_bin` in the south tree's west half
+  (2.525 ns). Without those three pins the latest sink is at 2.789 ns. The
+  change of
   runs/memory_clock_leaf_nets.patch, which moves memory clock pins onto
   register leaf nets and takes the memories' own tree out, runs at commit
   9648887 and has not been run on this RTL's route stage.

@@ -10,7 +10,7 @@ interface document, and the architecture in the specification.
 
 The outline is the one fixed at RTL freeze. Every figure below is of the
 delivered layout, which ``make signoff`` on main builds (runs/, make signoff
-on commit 7d003c4), unless it names another run. The pins, straps, feed
+on commit 148d11e), unless it names another run. The pins, straps, feed
 points, keep-out, chains and spares were read from the databases and reports
 of the floorplan, power grid, chain and spare stages, which the timing ECO
 leaves as they are. Figures marked (SRAM) rest on the kit's SRAM views,
@@ -95,12 +95,12 @@ crossings, 393 for VDD and 389 for VSS (``signoff/icc_feed.toml``). A sparser
 chip grid voids the figures below. The block draws no TopMetal2 shape, so the
 kit's TM2.bR spacing rule at the chip applies to the chip's straps alone.
 
-With the bench workload's activity the block draws 108.41 mW at the typical
-corner (SRAM), and its drop is 1.50 mV (0.12%) on VDD and 0.84 mV (0.07%) on
-VSS (SRAM, release run, sign-off ir and power). The limit of 3% per rail,
-36 mV, covers the chip's drop down to the crossings and the block's drop
-together, because they add. The chip's grid may therefore drop at most 34.5 mV
-on VDD and 35.1 mV on VSS at the feed points.
+With the bench workload's activity the block draws 110.23 mW at the typical
+corner (SRAM), and its drop is 0.977 mV (0.081%) on VDD and 0.984 mV (0.082%)
+on VSS (SRAM, sign-off ir and power). The limit of 3% per rail, 36 mV, covers
+the chip's drop down to the crossings and the block's drop together, because
+they add. The chip's grid may therefore drop at most 35.02 mV on either rail at
+the feed points.
 
 Clocks and resets
 -----------------
@@ -231,8 +231,8 @@ the first route, and three jumpers took both under it, so no load was needed:
 B0 uses 25 spares there (22 gates and 3 flops), and five of the limit remain
 for a later revision.
 
-On the layout of the mended RTL (runs/, make signoff on commit 7d003c4, with
-B0's stage of commit a860d40) B0 uses 28 spares: the patch's 22 gates and 3
+On the delivered layout (runs/, make signoff on commit 148d11e) B0 uses 28
+spares: the patch's 22 gates and 3
 flops, an ``and2_1`` through which the STATUS read select reads A0's net
 ``_064286_`` (0.640 ns of slack on A0's extraction), and two antenna loads,
 ``spare_6_9_nand2_0`` on ``b0_skipped_q_n`` and ``spare_7_6_aoi21_0`` on

@@ -64,3 +64,5 @@ make_signoff_4bb464c_b0,b0,-0.153,-0.249,0.046,0,,
 make_signoff_7d003c4_a0,6_final,0.028,0,0.048,0,0,
 make_signoff_7d003c4_b0_first,b0,0.024,0,0.051,0,,
 make_signoff_a860d40_b0,b0,0.022,0,0.048,0,0,
+make_signoff_148d11e_a0,6_final,0.028,0,0.048,0,0,1317430
+make_signoff_148d11e_b0,b0,0.022,0,0.048,0,0,1317430

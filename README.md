@@ -43,16 +43,13 @@ up to 0.190 ns after the register mean. The delay buffers above them stay,
 because `u_bin.u_coef`'s pin on the same branch would otherwise fall under
 the plan's window.
 
-The last finished layout is that of commit 7d003c4
-(runs/make_signoff_7d003c4.rst). Its `make signoff` made the timing ECO on
-a83e7e9's route stage, whose inputs are those of this commit, and gave
-SIGNOFF PASS for A0 (30 checks) with 7 of its 8 own checks. B0's branch of
-that run stopped on one net over the antenna ratio, and the Makefile's B0
-commands, started again on commit a860d40 on the same A0, gave SIGNOFF PASS
-for B0 (31 checks), 28 of its 30 spares used, the layer XOR clean and its own
-checks 4 of 4. No input of either revision's stages has changed since commit
-a860d40, so `make signoff` on main builds this layout. The table below gives
-the figures of these two runs.
+The last finished layout is that of `make signoff` on commit 148d11e from an
+empty build folder (runs/make_signoff_148d11e.rst, 3 h 43 min). It gave
+SIGNOFF PASS for A0 (30 checks) with 7 of its 8 own checks, and SIGNOFF PASS
+for B0 (31 checks) with 28 of its 30 spares used, the layer XOR clean and its
+own checks 4 of 4. The flow's inputs have not changed since that commit, and
+the run repeated the layout of commit 7d003c4 (runs/make_signoff_7d003c4.rst)
+figure for figure. Every figure in the table below comes from that run.
 
 | target | limit | A0 | B0 | run |
 | --- | --- | --- | --- | --- |
@@ -77,8 +74,7 @@ the figures of these two runs.
 Closed: the specification and reference model with the review findings S1
 to S4, the RTL, the bench with its S1, S2 and S4 runs, the constraints of both
 modes, and the flow from synthesis to GDS with the timing ECO in the chain.
-For A0 and B0 of the mended RTL, on the run of 7d003c4 with B0's stage of
-a860d40: every check of the sign-off command for both revisions, B0 with its
+For A0 and B0 of the mended RTL, on the run of 148d11e: every check of the sign-off command for both revisions, B0 with its
 seven fault cases and a registered metal-only change (no cell added or moved,
 frozen 7 of 7), its antenna repair in metal, its spare count (28 of 30) and
 layer XOR, the hand-off views of both, and 7 of A0's 8 own checks.
@@ -92,7 +88,7 @@ RTL before the mends, was signed off with every check passed
 Open:
 - The timing ECO buffers a memory output twice in series where the timer's
   report and the 90% margin list it in the same round (six pins in the run of
-  7d003c4); function and timing are met with them.
+  7d003c4, whose ECO the run of 148d11e repeated); function and timing are met with them.
 - clk skew at slow: 0.324 ns against the specification's 0.3 ns
   (`signoff/pending`, `clocks`). The latest sinks are the clock pins of
   `u_ovl.u_buffer` (2.849 ns) and `u_bin.u_held` (2.816 ns), behind

@@ -95,10 +95,13 @@ Open:
   `sg13g2_buf_4` far-sink buffers at the end of the south memory branch, and
   the earliest are registers of `u_bin` in the south tree's west half
   (2.525 ns). Without those three pins the latest sink is at 2.789 ns. The
-  change of
-  runs/memory_clock_leaf_nets.patch, which moves memory clock pins onto
-  register leaf nets and takes the memories' own tree out, runs at commit
-  9648887 and has not been run on this RTL's route stage.
+  change that moves memory clock pins onto
+  register leaf nets and takes the memories' own tree out
+  (runs/memory_clock_leaf_nets_mended.patch, against commit e5f1663) gave
+  0.284 ns at slow in a `make signoff` from an empty folder, with every
+  memory pin ahead of the mean, but 0.162 ns of slew at `u_ovl.u_buffer`'s
+  clock pins against the clock report's 0.15 ns, so the flow does not use
+  it (runs/memory_clock_leaf_nets_mended.rst).
 - The reset-window record (runs/reset_window_probe.rst) shows the two
   windows before the mend and none after it, on a83e7e9's layout too, with
   slow-corner delays only. The flow now runs 12 threads (release 1.2 ran

@@ -36,8 +36,9 @@ revisions, but one of the project's own checks fails: the clock report reads
 clk skew 0.324 ns at slow against the specification's 0.3 ns (0.184 ns at
 typical and 0.161 ns at fast are within it), so `make signoff` exits with
 status 2. The miss stands in `signoff/pending` under `clocks`, with its
-cause. Four clock plans on this RTL's route stage have missed the budget, and
-the flow holds the one with the best figure. The latest sinks are memory
+cause. Four clock plans on this RTL's route stage missed the budget, and the
+flow holds the best of them. A fifth met it at 0.284 ns but left 0.162 ns of
+slew at two memory clock pins, over the clock report's 0.15 ns (Open, below). The latest sinks are memory
 clock pins behind the far-sink buffers at the end of the south memory branch,
 up to 0.190 ns after the register mean. The delay buffers above them stay,
 because `u_bin.u_coef`'s pin on the same branch would otherwise fall under

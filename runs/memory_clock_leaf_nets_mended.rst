@@ -59,5 +59,26 @@ driver; the plan counts the fanout of the net it picks and its distance, not the
 would have the plan refuse a net whose driver then predicts more than the slew limit at the moved pin, or size
 that driver up in the ECO.
 
-What was not run: this record was written while the run's sign-off of A0 and its B0 branch were still running,
-so their verdicts are not in it.
+Sign-off of the same run
+------------------------
+
+A0 (``signoff run signoff/icc.toml``)::
+
+    SIGNOFF PASS icc: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    figures: ... cell_area_um2=1.3147e+06 wire_length_um=5.0241e+06 power_mw=109.67 setup_slack_ns=0.075085 hold_slack_ns=0.044684
+
+The project's own checks passed 7 of 8, the clock report failing on the slew above.
+
+B0's stage used 27 spares (one antenna load), setup +0.077 ns at slow, 0 antenna violations, and ``make
+b0-checks`` passed 4 of 4 (``spares: 27 used of 2630 (3 flops), limit 30``, XOR clean). B0's sign-off failed one
+check::
+
+    FAIL  electrical   17 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _138797_/Y 300.6 fF (at most 300)
+    SIGNOFF FAIL icc_b0 (not signed off): 30 passed; failed: electrical; not applicable: lock, rebuilt, levels
+
+``_138797_/Y`` is an A0 driver that reads 297.4 fF in the delivered layout's A0, so B0's patch wires near it
+took it over the Liberty limit. ``make signoff`` exited with status 2.
+
+Two misses would remain to be mended before this change can replace the flow's plan: the moved pins' slew, and
+B0's stage holding A0 drivers that are near their capacitance limit, as it holds their slack.

@@ -101,8 +101,9 @@ Open:
   (runs/memory_clock_leaf_nets_mended.patch, against commit e5f1663) gave
   0.284 ns at slow in a `make signoff` from an empty folder, with every
   memory pin ahead of the mean, but 0.162 ns of slew at `u_ovl.u_buffer`'s
-  clock pins against the clock report's 0.15 ns, so the flow does not use
-  it (runs/memory_clock_leaf_nets_mended.rst).
+  clock pins against the clock report's 0.15 ns, and its B0 failed sign-off's
+  electrical check on an A0 driver at 300.6 fF against 300 fF, so the flow
+  does not use it (runs/memory_clock_leaf_nets_mended.rst).
 - The reset-window record (runs/reset_window_probe.rst) shows the two
   windows before the mend and none after it, on a83e7e9's layout too, with
   slow-corner delays only. The flow now runs 12 threads (release 1.2 ran
